@@ -144,5 +144,5 @@ filters without it.
 3 Residual monitors
 ===============================================================================
 
-Monitor k adds e_I^2 + e_Q^2 (31 bits unsigned) of each cancelled sample of
+Monitor k adds e_I^2 + e_Q^2 (32 bits unsigned, since both can be -32768) of each cancelled sample of
 slice k to a 48-bit sum. The interface gives the window rules.

@@ -214,7 +214,7 @@ NCO_STEP is the phase added per transmit sample, with a full turn at 2^32.
 4.3 Residual power monitors
 -------------------------------------------------------------------------------
 
-Monitor k sums eI^2 + eQ^2 of the cancelled samples of slice k. With
+Monitor k sums eI^2 + eQ^2 (32 bits unsigned) of the cancelled samples of slice k. With
 MON_WINDOW k = W > 0, every W cancelled samples close a window: the sum of
 those W samples is moved to the 48-bit result, WINDOWS is incremented, and
 the sum restarts at 0. With W = 0 the monitor is stopped and its sum and
@@ -254,9 +254,10 @@ way. Writing ADAPT to 0 freezes the taps from the next frame on.
 two-stage synchronizer on ``clk_core``, and reaches every partition through a
 reset station. While it is low, every ``clk_core`` register returns to its
 reset value, all valid outputs are low, and no sample is accepted. The
-register file keeps its values, and AXI transfers go on. STATUS reads 0 and
-the monitor results read 0 during a core reset and after it until new windows
-close.
+register file keeps its values, and AXI transfers go on. STATUS reads 0, and
+each monitor's result and WINDOWS are 0 during a core reset and after it until
+a window closes. The holding register behind MON_POWER_HI is in the AXI domain
+and keeps what the last MON_POWER_LO read captured.
 
 6.2 AXI reset
 -------------------------------------------------------------------------------
@@ -285,13 +286,14 @@ rst_core_n low, minimum                 8
 rst_axi_n low, minimum                  8 (four clk_axi edges)
 core reset release to first accepted rx 2 + 1 + 1 + 64 + 2 = 70, at most
 core reset release to first accepted tx 2 + 1 + 1 + 256 + 2 = 262, at most
-AXI reset release to first AXI transfer 3 rising edges of clk_axi
+AXI reset release to first AXI transfer 4 rising edges of clk_axi
 enable write response to first accepted rx  same as core reset release, 70
 ======================================= ======================================
 
 The counts are made of the synchronizer, the reset or configuration station,
 one cycle for the unit's own control, the memory clear, and the input
-registers. Both resets together act as each alone, with the slave accepting
+registers. After an AXI reset the ready outputs rise with the third rising
+edge of clk_axi, so the first transfer is taken at the fourth. Both resets together act as each alone, with the slave accepting
 its first transfer after its own synchronizer.
 
 7 Concurrent events

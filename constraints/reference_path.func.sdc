@@ -1,0 +1,73 @@
+# -----------------------------------------------------------------------------
+# reference_path.func.sdc : reference partition, functional mode
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+create_clock -name clk_core -period 904.22 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Derating
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The delay line SRAM has only a typical view, so it gets twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Scan shift is off in the functional mode: scan flops take D and the clock
+# gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Port environment
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# The partition keeps 200 ps of each cycle at its ports, counted from the
+# mean clock arrival at its port registers. The top owns the rest.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set budget  704.22
+
+# Transmit link
+set_input_delay {*}$outside -max $budget [get_ports {tx_valid tx_data[*]}]
+set_input_delay {*}$outside -min 0       [get_ports {tx_valid tx_data[*]}]
+
+# Reference link
+set_output_delay {*}$outside -max $budget [get_ports {ref_valid ref_data[*]}]
+set_output_delay {*}$outside -min 0       [get_ports {ref_valid ref_data[*]}]
+
+# Configuration, status and reset station
+set_input_delay  {*}$outside -max $budget [get_ports {cfg_* rst_n}]
+set_input_delay  {*}$outside -min 0       [get_ports {cfg_* rst_n}]
+set_output_delay {*}$outside -max $budget [get_ports stat_running]
+set_output_delay {*}$outside -min 0       [get_ports stat_running]
+
+# Scan chain ends, linked through the top in this mode too
+set_input_delay  {*}$outside -max $budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0       [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0       [get_ports {scan_out[*]}]

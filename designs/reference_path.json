@@ -1,0 +1,16 @@
+{
+  "top": "reference_path",
+  "files": ["rtl/common/sram_256x32.sv", "rtl/reference/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.90422, "target_ns": 0.90422}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "duskwing_tb", "files": ["rtl/common/clock_gate.sv", "rtl/common/reset_synchronizer.sv", "rtl/common/regfile_64x64.sv", "rtl/slice/*.sv", "rtl/top/*.sv", "rtl/macro_models/fakeregfile_64x64.sv", "tb/duskwing_tb.sv"], "inc": [], "data": ["tests/cases"],
+            "instance": "dut.u_reference", "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "model/duskwing_model.py",
+  "macros": ["fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/reference_path.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,16 @@
+# -----------------------------------------------------------------------------
+# place_global.tcl : timing-driven global placement
+# -----------------------------------------------------------------------------
+
+source flow/platform.tcl
+read_db $::env(BUILD)/2_floorplan.odb
+read_corners SS
+read_sdc constraints/$::env(LEVEL).func.sdc
+set_wire_models
+set_cell_choice
+
+set_routing_layers -signal M2-M5 -clock M2-M5
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+write_db $::env(BUILD)/3_1_global.odb

@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# platform.tcl : ASAP7 views, corners and wire models
+# -----------------------------------------------------------------------------
+
+set platform   $::env(PLATFORM_DIR)
+set lib_dir    $platform/lib/NLDM
+set thresholds {L SL}
+
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Physical views
+# =============================================================================
+
+proc read_physical_views {} {
+  global platform thresholds
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $thresholds {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# =============================================================================
+# Timing views
+# =============================================================================
+
+# Standard cells come first, so that the session works in their ps and fF.
+# The macros have only a typical view, which is read at every corner.
+proc read_timing_views {corner} {
+  global lib_dir thresholds
+  set stamp(SEQ) 220123
+  set stamp(INVBUF) 220122
+  foreach vt $thresholds {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      set date [expr {[info exists stamp($group)] ? $stamp($group) : 211120}]
+      set name asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date.lib
+      if {[file exists $lib_dir/$name.gz]} { set name $name.gz }
+      read_liberty -corner $corner $lib_dir/$name
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+proc read_corners {corners} {
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_timing_views $corner
+  }
+}
+
+# =============================================================================
+# Cell choice
+# =============================================================================
+
+# DFFHQx4 has no scan twin, and the platform bars the fractional sizes
+proc set_cell_choice {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+}
+
+# =============================================================================
+# Wire models
+# =============================================================================
+
+# Clock wires are estimated on M5, which the partition tree will use.
+proc set_wire_models {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}

@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# selftest.py : unit checks of the Duskwing reference model
+# ------------------------------------------------------------------------------
+
+import cmath
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import duskwing_model as dm
+
+# ------------------------------------------------------------------------------
+# Reference path
+# ------------------------------------------------------------------------------
+
+def test_farrow_saturates_at_half_sample():
+    dm.RANGE_EVENTS.clear()
+    assert dm.farrow(-32768, 32767, 32767, -32768, 32) == 32767
+    assert dm.farrow(32767, -32768, -32768, 32767, 32) == -32768
+    assert dm.RANGE_EVENTS["farrow"] == 2
+
+
+def test_farrow_weights():
+    assert dm.farrow(0, 64, 64, 0, 32) == 72
+    assert dm.farrow(100, -200, 300, 50, 0) == -200
+    assert dm.farrow(1000, 1000, 1000, 1000, 17) == 1000
+
+
+def test_coarse_delay_window():
+    path = dm.ReferencePath(coarse=2, fine=0)
+    outputs = [path.accept(dm.pack((10 * (m + 1), -m))) for m in range(6)]
+    assert outputs[:2] == [None, None]
+    assert outputs[2] == (0, 0)
+    assert outputs[3] == (10, 0)
+    assert outputs[5] == (30, -2)
+
+# ------------------------------------------------------------------------------
+# Slice arithmetic
+# ------------------------------------------------------------------------------
+
+def test_quarter_sine_table():
+    assert dm.QUARTER_SINE[0] == 0
+    assert dm.QUARTER_SINE[128] == 23170
+    assert dm.QUARTER_SINE[256] == 32767
+    assert dm.sine(512) == 0
+    assert dm.sine(768) == -32767
+    assert dm.cosine(0) == 32767
+    assert dm.cosine(512) == -32767
+
+
+def test_mixer_uses_headroom_at_45_degrees():
+    v_i, v_q = dm.mix((32767, 32767), 1 << 29)
+    assert (v_i, v_q) == (46338, 0)
+    assert dm.mix((1000, 0), 0) == (999, 0)
+
+
+def test_decimator_unity_dc_gain():
+    canceller = dm.CancellerSlice(nco_step=0, mu=0, epsilon=1)
+    for _ in range(16):
+        canceller.reference((32767, -32768))
+    assert sum(dm.H_DECIMATOR) == 512
+    assert canceller.decimate() == (32766, -32767)
+
+
+def test_reciprocal_and_step():
+    assert dm.reciprocal(2 ** 20 - 1, 1) == (65536, 20)
+    assert dm.reciprocal(0, 0) == (65536, 0)
+    assert dm.reciprocal(3, 0) == (43690, 1)
+    q, z = dm.reciprocal(2 ** 30 - 1, 1)
+    assert (q, z) == (65536, 30)
+    assert dm.step((100, -100), 32768, q, z) == (25600, -25600)
+    assert dm.step((32767, -32768), 65535, 65536, 0) == (8388607, -8388608)
+
+
+def test_update_lands_two_frames_later():
+    canceller = dm.CancellerSlice(nco_step=0, mu=16384, epsilon=1)
+    for _ in range(16):
+        canceller.reference((8000, 3000))
+    canceller.frame(dm.pack((500, 500)), adapt=1)
+    canceller.frame(dm.pack((500, 500)), adapt=1)
+    assert all(tap == (0, 0) for tap in canceller.taps)
+    canceller.frame(dm.pack((500, 500)), adapt=1)
+    assert canceller.taps[0] != (0, 0)
+    assert canceller.taps[1] == (0, 0)
+    canceller.frame(dm.pack((500, 500)), adapt=1)
+    assert canceller.taps[1] != (0, 0)
+    assert canceller.taps[2] == (0, 0)
+
+
+def test_nlms_converges_on_leakage_channel():
+    rng = random.Random(7)
+    channel = [cmath.rect(0.5, 0.4), cmath.rect(0.2, -1.1), cmath.rect(0.08, 2.0)]
+    canceller = dm.CancellerSlice(nco_step=0x20000000, mu=16384, epsilon=4096)
+    history = []
+    powers = []
+    for _ in range(1200):
+        for _ in range(dm.DECIMATION):
+            canceller.reference((rng.randint(-12000, 12000), rng.randint(-12000, 12000)))
+        history.insert(0, complex(*canceller.decimate()))
+        leak = sum(tap * x for tap, x in zip(channel, history))
+        error = dm.unpack(canceller.frame(dm.pack((round(leak.real), round(leak.imag))), adapt=1))
+        powers.append(error[0] ** 2 + error[1] ** 2)
+    initial = sum(powers[:20]) / 20
+    final = sum(powers[-200:]) / 200
+    assert initial > 1e6
+    assert final < initial * 1e-3
+
+# ------------------------------------------------------------------------------
+# Monitor and registers
+# ------------------------------------------------------------------------------
+
+def test_monitor_windows():
+    monitor = dm.PowerMonitor()
+    monitor.set_window(3)
+    closes = [monitor.sample(dm.pack((100, 0))) for _ in range(3)]
+    assert closes == [False, False, True]
+    assert (monitor.result, monitor.windows) == (30000, 1)
+    monitor.sample(dm.pack((0, 10)))
+    monitor.sample(dm.pack((0, 10)))
+    monitor.set_window(1)
+    assert monitor.sample(dm.pack((1, 1)))
+    assert (monitor.result, monitor.windows) == (202, 2)
+    monitor.set_window(0)
+    assert not monitor.sample(dm.pack((5, 5)))
+    assert (monitor.sum, monitor.count, monitor.result) == (0, 0, 202)
+
+
+def test_register_rules():
+    registers = dm.RegisterFile()
+    assert registers.read(dm.ADDRESS_ID)[:2] == (dm.OKAY, dm.ID_VALUE)
+    assert registers.read(dm.address_epsilon(3))[:2] == (dm.OKAY, 1)
+    assert registers.read(0x00C)[:2] == (dm.SLVERR, 0)
+    assert registers.write(dm.ADDRESS_STATUS, 1, 0xF) == dm.SLVERR
+    assert registers.write(dm.address_mu(1), 0xABCD1234, 0xF) == dm.OKAY
+    assert registers.read(dm.address_mu(1))[1] == 0x1234
+    assert registers.write(dm.address_nco_step(0) | 2, 0x11223344, 0x6) == dm.OKAY
+    assert registers.read(dm.address_nco_step(0))[1] == 0x00223300
+    assert registers.write(dm.ADDRESS_CONTROL, 1 << 2, 0xF) == dm.OKAY
+    assert registers.write(dm.address_mu(1), 5, 0xF) == dm.SLVERR
+    assert registers.write(dm.address_mu(0), 5, 0xF) == dm.OKAY
+    assert registers.write(dm.ADDRESS_REF_DELAY, 0xFFFF, 0xF) == dm.OKAY
+    assert registers.read(dm.ADDRESS_REF_DELAY)[1] == 0x3FFF
+
+# ------------------------------------------------------------------------------
+# Cycle-level grouping and schedule checks
+# ------------------------------------------------------------------------------
+
+def enabled_system(start):
+    operations = [dm.Operation(start, "write", dm.ADDRESS_CONTROL, 0x1F)]
+    resets = [("core", 0, 10), ("axi", 0, 10)]
+    return operations, resets
+
+
+def test_reference_belongs_to_frame_twelve_cycles_later():
+    operations, resets = enabled_system(20)
+    ready = 20 + dm.AXI_EFFECT_MAX + dm.ENABLE_INIT_TX + 10
+    transmit = [(ready, dm.pack((20000, 0))), (ready + 9, dm.pack((20000, 0)))]
+    late = ready + 9 + (dm.TX_TO_SLICE - dm.RX_TO_SLICE)
+    for offset, expected_x in ((0, True), (-1, False)):
+        model = dm.Duskwing()
+        model.run(transmit, [(0, late + offset, 0)], list(operations), resets)
+        x = model.trace["frames"][0][0][2]["x"]
+        assert (x != (0, 0)) == expected_x, (offset, x)
+
+
+def test_sample_in_initialization_is_rejected():
+    operations, resets = enabled_system(20)
+    model = dm.Duskwing()
+    try:
+        model.run([], [(0, 20 + dm.AXI_EFFECT_MAX + 5, 0)], operations, resets)
+    except dm.ScheduleError:
+        return
+    raise AssertionError("a receive sample inside the initialization was accepted")
+
+
+def test_early_samples_are_dropped():
+    operations, resets = enabled_system(20)
+    start = 20 + dm.AXI_EFFECT_MAX + dm.ENABLE_INIT_TX + 10
+    receive = [(2, start, 1), (2, start + 35, 2), (2, start + 36, 3), (2, start + 60, 4)]
+    model = dm.Duskwing()
+    outputs = model.run([], receive, operations, resets)
+    assert [cycle for cycle, _ in outputs[2]] == [start + dm.RX2OUT, start + 36 + dm.RX2OUT]
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items())
+             if name.startswith("test_") and callable(value)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print("PASS  %s" % name)
+        except Exception:
+            failed += 1
+            print("FAIL  %s" % name)
+            traceback.print_exc(limit=2)
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,156 @@
+// ----------------------------------------------------------------------------
+// slice_mixer.sv : NCO and complex mixer of the reference
+// ----------------------------------------------------------------------------
+
+module slice_mixer (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               running,
+    input  logic               clear,
+    input  logic               sample_valid,
+    input  logic [31:0]        sample_data,
+    input  logic [31:0]        nco_step,
+    output logic               mixed_load,
+    output logic signed [16:0] mixed_i,
+    output logic signed [16:0] mixed_q
+);
+
+    // ------------------------------------------------------------------------
+    // Phase accumulator and table addresses
+    // ------------------------------------------------------------------------
+
+    logic [31:0] phase;
+    logic [1:0]  quadrant;
+    logic [7:0]  offset;
+
+    assign quadrant = phase[31:30];
+    assign offset   = phase[29:22];
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            phase <= '0;
+        end else if (sample_valid) begin
+            phase <= phase + nco_step;
+        end
+    end
+
+    logic [8:0]         sine_address;
+    logic [8:0]         cosine_address;
+    logic               sine_negative;
+    logic               cosine_negative;
+    logic signed [15:0] address_i;
+    logic signed [15:0] address_q;
+
+    always_ff @(posedge clk) begin
+        sine_address    <= quadrant[0] ? 9'd256 - 9'(offset) : 9'(offset);
+        cosine_address  <= quadrant[0] ? 9'(offset) : 9'd256 - 9'(offset);
+        sine_negative   <= quadrant[1];
+        cosine_negative <= quadrant[1] ^ quadrant[0];
+        address_i       <= sample_data[31:16];
+        address_q       <= sample_data[15:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Table lookup
+    // ------------------------------------------------------------------------
+
+    logic [14:0]        sine_magnitude;
+    logic [14:0]        cosine_magnitude;
+    logic signed [15:0] sine;
+    logic signed [15:0] cosine;
+    logic signed [15:0] lookup_i;
+    logic signed [15:0] lookup_q;
+
+    sine_table u_sine_table (
+        .address (sine_address),
+        .value   (sine_magnitude)
+    );
+
+    sine_table u_cosine_table (
+        .address (cosine_address),
+        .value   (cosine_magnitude)
+    );
+
+    always_ff @(posedge clk) begin
+        sine     <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
+        cosine   <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
+        lookup_i <= address_i;
+        lookup_q <= address_q;
+    end
+
+    // ------------------------------------------------------------------------
+    // Products
+    // ------------------------------------------------------------------------
+
+    logic signed [31:0] product_ic;
+    logic signed [31:0] product_qs;
+    logic signed [31:0] product_qc;
+    logic signed [31:0] product_is;
+
+    pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_ic (
+        .clk          (clk),
+        .multiplicand (lookup_i),
+        .multiplier   (cosine),
+        .product      (product_ic)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_qs (
+        .clk          (clk),
+        .multiplicand (lookup_q),
+        .multiplier   (sine),
+        .product      (product_qs)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_qc (
+        .clk          (clk),
+        .multiplicand (lookup_q),
+        .multiplier   (cosine),
+        .product      (product_qc)
+    );
+
+    pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_is (
+        .clk          (clk),
+        .multiplicand (lookup_i),
+        .multiplier   (sine),
+        .product      (product_is)
+    );
+
+    // ------------------------------------------------------------------------
+    // Rotation by exp(-j theta)
+    // ------------------------------------------------------------------------
+
+    logic signed [32:0] sum_i;
+    logic signed [32:0] sum_q;
+
+    assign sum_i = 33'(product_ic) + 33'(product_qs);
+    assign sum_q = 33'(product_qc) - 33'(product_is);
+
+    // The output register is the newest word of the decimator's delay line,
+    // so it loads only on a sample and is cleared with the line.
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            mixed_i <= '0;
+            mixed_q <= '0;
+        end else if (mixed_load) begin
+            mixed_i <= sum_i[31:15];
+            mixed_q <= sum_q[31:15];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Valid pipeline
+    // ------------------------------------------------------------------------
+
+    logic [3:0] stage_valid;
+
+    assign mixed_load = stage_valid[3];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !running) begin
+            stage_valid <= '0;
+        end else begin
+            stage_valid <= {stage_valid[2:0], sample_valid};
+        end
+    end
+
+endmodule

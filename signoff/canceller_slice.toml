@@ -1,0 +1,54 @@
+# ==============================================================================
+# canceller_slice.toml : sign-off configuration of the canceller slice partition
+# ==============================================================================
+
+include = "signoff/canceller_slice.limits.toml"
+design  = "designs/canceller_slice.json"
+
+[files]
+synth = "build/canceller_slice/1_synth.v"
+odb   = "build/canceller_slice/6_final.odb"
+gds   = "build/canceller_slice/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/canceller_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/canceller_slice.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The partition keeps 200 ps of each 904.22 ps cycle at a port; the top owns
+# the rest, so the outside delay is 704.22 ps.
+[[timing.port]]
+name       = ["*"]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_ns   = [0.0, 0.70422]
+output_ns  = [0.0, 0.70422]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,54 @@
+# ==============================================================================
+# reference_path.toml : sign-off configuration of the reference path partition
+# ==============================================================================
+
+include = "signoff/reference_path.limits.toml"
+design  = "designs/reference_path.json"
+
+[files]
+synth = "build/reference_path/1_synth.v"
+odb   = "build/reference_path/6_final.odb"
+gds   = "build/reference_path/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/reference_path.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/reference_path.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macro_models/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The partition keeps 200 ps of each 904.22 ps cycle at a port; the top owns
+# the rest, so the outside delay is 704.22 ps.
+[[timing.port]]
+name       = ["*"]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_ns   = [0.0, 0.70422]
+output_ns  = [0.0, 0.70422]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
