@@ -17,8 +17,10 @@ module canceller_slice (
     input  logic [15:0] cfg_mu,
     input  logic [31:0] cfg_epsilon,
     output logic        stat_running,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
     input  logic [3:0]  scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [3:0]  scan_out
 );
 
@@ -121,7 +123,7 @@ module canceller_slice (
     logic [5:0]  frame_index;
     logic        frame_adapt;
     logic [31:0] frame_receive;
-    logic [9:1]  frame_stage;
+    logic [8:1]  frame_stage;
 
     assign frame_start = running && receive_valid && receive_gap == 6'd36;
 
@@ -135,7 +137,7 @@ module canceller_slice (
             end else if (receive_gap != 6'd36) begin
                 receive_gap <= receive_gap + 6'd1;
             end
-            frame_stage <= {frame_stage[8:1], frame_start};
+            frame_stage <= {frame_stage[7:1], frame_start};
         end
     end
 
@@ -291,7 +293,7 @@ module canceller_slice (
         .clk                   (clk),
         .rst_n                 (rst_n),
         .running               (running),
-        .start                 (frame_stage[9]),
+        .start                 (frame_stage[8]),
         .frame_index           (frame_index),
         .frame_window          (frame_index[0]),
         .frame_receive         (frame_receive),
@@ -399,5 +401,77 @@ module canceller_slice (
         .tap_write_address    (update_write_address),
         .tap_write_data       (update_write_data)
     );
+
+    // ========================================================================
+    // Assertions
+    // ========================================================================
+
+`ifndef SYNTHESIS
+
+    // Residual to last updated tap
+    logic [7:0] residual_age [2];
+    logic [7:0] since_frame;
+    logic [7:0] last_gap;
+    logic [7:0] previous_gap;
+    logic       update_regular;
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 2; i++) begin
+            if (residual_ready && u_step.step_window == 1'(i)) begin
+                residual_age[i] <= 8'd1;
+            end else if (residual_age[i] != 8'hFF) begin
+                residual_age[i] <= residual_age[i] + 8'd1;
+            end
+        end
+        if (frame_start) begin
+            since_frame  <= 8'd1;
+            last_gap     <= since_frame;
+            previous_gap <= last_gap;
+        end else if (since_frame != 8'hFF) begin
+            since_frame <= since_frame + 8'd1;
+        end
+        if (frame_stage[4]) begin
+            update_regular <= last_gap == 8'd36 && previous_gap == 8'd36;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !running)
+        (update_write_enable && update_write_address == 6'd31 && update_regular)
+            |-> residual_age[u_update.update_window] <= 8'd72);
+
+    // Delayed window integrity
+    logic [5:0]  delayed_writer [64];
+    logic [35:0] delayed_shadow [64];
+    logic [5:0]  update_source;
+    logic [35:0] delayed_expected;
+
+    always_ff @(posedge clk) begin
+        if (pass_delayed_write_enable) begin
+            delayed_writer[pass_delayed_write_address] <= u_filter.history_base;
+            delayed_shadow[pass_delayed_write_address] <= {pass_delayed_write_data[49:32], pass_delayed_write_data[17:0]};
+        end
+        if (frame_stage[4]) begin
+            update_source <= frame_index - 6'd2;
+        end
+        if (delayed_read_enable) begin
+            delayed_expected <= delayed_shadow[delayed_read_address];
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !running)
+        delayed_read_enable |-> delayed_writer[delayed_read_address] == update_source);
+
+    assert property (@(posedge clk) disable iff (!rst_n || !running)
+        delayed_read_enable |=> {delayed_read_data[49:32], delayed_read_data[17:0]} == delayed_expected);
+
+    // Tap bypass
+    assert property (@(posedge clk) disable iff (!rst_n || !running)
+        (u_filter.capture_valid && update_write_enable) |-> update_write_address == {1'b0, u_filter.capture_index});
+
+    assert property (@(posedge clk) disable iff (!rst_n || !running)
+        (u_filter.capture_valid && update_write_enable)
+            |=> u_filter.tap_i == $past(update_write_data[63:46]) && u_filter.tap_q == $past(update_write_data[31:14]));
+
+`endif
 
 endmodule

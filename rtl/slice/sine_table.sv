@@ -45,6 +45,6 @@ module sine_table (
     };
 
     // Address 256 is the only valid address with bit 8 set.
-    assign value = address[8] ? QUARTER_WAVE[256] : QUARTER_WAVE[address[7:0]];
+    assign value = address[8] ? QUARTER_WAVE[256] : QUARTER_WAVE[{1'b0, address[7:0]}];
 
 endmodule

@@ -106,8 +106,10 @@ module slice_decimator (
     // Sum and scale
     // ------------------------------------------------------------------------
 
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [26:0] total_i;
     logic signed [26:0] total_q;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign total_i = group_i[0] + group_i[1] + group_i[2] + group_i[3];
     assign total_q = group_q[0] + group_q[1] + group_q[2] + group_q[3];

@@ -12,12 +12,15 @@ module slice_filter (
     input  logic [31:0]        frame_receive,
     output logic               tap_read_enable,
     output logic [5:0]         tap_read_address,
+    // Only the upper 18 bits of each tap and the 18-bit history fields are read.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]        tap_read_data,
     input  logic               tap_write_enable,
     input  logic [63:0]        tap_write_data,
     output logic               history_read_enable,
     output logic [5:0]         history_read_address,
     input  logic [63:0]        history_read_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic               delayed_write_enable,
     output logic [5:0]         delayed_write_address,
     output logic [63:0]        delayed_write_data,
@@ -191,8 +194,10 @@ module slice_filter (
     logic signed [26:0] difference_i;
     logic signed [26:0] difference_q;
 
+    // The receive sample is taken at the first accumulate, because the next
+    // frame may replace the frame registers before this residual is formed.
     always_ff @(posedge clk) begin
-        if (start) begin
+        if (accumulate_valid && accumulate_first) begin
             receive_i <= frame_receive[31:16];
             receive_q <= frame_receive[15:0];
         end

@@ -119,11 +119,14 @@ module slice_mixer (
     // Rotation by exp(-j theta)
     // ------------------------------------------------------------------------
 
-    logic signed [32:0] sum_i;
-    logic signed [32:0] sum_q;
+    // The low 15 bits are dropped by the scaling.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [31:0] sum_i;
+    logic signed [31:0] sum_q;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign sum_i = 33'(product_ic) + 33'(product_qs);
-    assign sum_q = 33'(product_qc) - 33'(product_is);
+    assign sum_i = product_ic + product_qs;
+    assign sum_q = product_qc - product_is;
 
     // The output register is the newest word of the decimator's delay line,
     // so it loads only on a sample and is cleared with the line.

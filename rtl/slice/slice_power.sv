@@ -9,7 +9,9 @@ module slice_power (
     input  logic               clear,
     input  logic [31:0]        epsilon,
     input  logic               oldest_load,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]        history_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic               start,
     input  logic signed [17:0] newest_i,
     input  logic signed [17:0] newest_q,
@@ -106,7 +108,9 @@ module slice_power (
     logic [41:0] denominator_sum;
     logic [5:0]  leading_zeros;
     logic [5:0]  leading_zeros_count;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [41:0] normalized;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign denominator_sum = 42'(epsilon) + power;
 

@@ -13,7 +13,9 @@ module slice_update (
     input  logic signed [23:0] step_q [2],
     output logic               delayed_read_enable,
     output logic [5:0]         delayed_read_address,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]        delayed_read_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [63:0]        tap_read_data,
     output logic               tap_write_enable,
     output logic [5:0]         tap_write_address,
@@ -130,8 +132,10 @@ module slice_update (
         .product      (product_iq)
     );
 
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [42:0] increment_sum_i;
     logic signed [42:0] increment_sum_q;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [34:0] increment_i;
     logic signed [34:0] increment_q;
 
