@@ -5,6 +5,7 @@
 SHELL        := /bin/bash
 BUILD_ROOT   ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
 THREADS      ?= 4
 
 PARTITIONS   := canceller_slice reference_path
@@ -47,7 +48,7 @@ endef
 check_level = $(if $($*_TOP),,$(error no settings for level $*: flow/$*.mk or flow/top/top.mk))
 
 .SECONDARY:
-.PHONY: FORCE place clean
+.PHONY: FORCE place
 
 # =============================================================================
 # Synthesis
@@ -103,14 +104,15 @@ $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/stamps/place.sha
 
 $(BUILD_ROOT)/%/stamps/report.sha: $(BUILD_ROOT)/%/3_place.odb FORCE
 	$(check_level)
-	$(call stamp,$< flow/report.tcl flow/picture.tcl $(FLOW_SCRIPTS) \
+	$(call stamp,$< flow/report.tcl flow/picture.py $(FLOW_SCRIPTS) \
 	  $(wildcard constraints/$*.*.sdc),)
 
-$(BUILD_ROOT)/%/reports/3_place.timing.txt: $(BUILD_ROOT)/%/stamps/report.sha
-	$(call run,3_4_report,$(level_environment) \
+$(BUILD_ROOT)/%/reports/3_place.func.timing.txt: $(BUILD_ROOT)/%/stamps/report.sha
+	$(call run,3_4_report_func,$(level_environment) MODE=func \
 	  openroad -no_splash -no_init -exit flow/report.tcl)
-	$(call run,3_5_picture,$(level_environment) QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash -no_init -exit flow/picture.tcl)
+	$(call run,3_5_report_shift,$(level_environment) MODE=shift \
+	  openroad -no_splash -no_init -exit flow/report.tcl)
+	$(call run,3_6_picture,$(level_environment) $(PYTHON_EXE) flow/picture.py)
 
 # =============================================================================
 # Level targets
@@ -125,7 +127,7 @@ endif
 
 synth-%:     $(BUILD_ROOT)/%/1_synth.v ;
 floorplan-%: $(BUILD_ROOT)/%/2_floorplan.odb ;
-place-%:     $(BUILD_ROOT)/%/reports/3_place.timing.txt ;
+place-%:     $(BUILD_ROOT)/%/reports/3_place.func.timing.txt ;
 
 place: $(addprefix place-,$(LEVELS))
 

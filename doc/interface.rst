@@ -208,7 +208,8 @@ MON_POWER_HI   15:0    POWER_HIGH       residual power bits 47:32
 MON_POWER_HI   31:16   WINDOWS          windows completed, modulo 65536
 ============== ======= ================ =========================================
 
-MU is unsigned with 1.0 at 32768. EPSILON is unsigned, and 0 acts as 1.
+MU is unsigned with 1.0 at 32768. EPSILON is unsigned and is added to the
+window power, and a sum of 0 is taken as 1.
 NCO_STEP is the phase added per transmit sample, with a full turn at 2^32.
 
 4.3 Residual power monitors
@@ -293,7 +294,19 @@ enable write response to first accepted rx  same as core reset release, 70
 The counts are made of the synchronizer, the reset or configuration station,
 one cycle for the unit's own control, the memory clear, and the input
 registers. After an AXI reset the ready outputs rise with the third rising
-edge of clk_axi, so the first transfer is taken at the fourth. Both resets together act as each alone, with the slave accepting
+edge of clk_axi, so the first transfer is taken at the fourth.
+
+The remaining delays between events are bounded as given in the following
+table. The testbench keeps samples and reads clear of these windows.
+
+========================================================== ====================
+Delay                                                      Cycles, at most
+========================================================== ====================
+AXI write response to its effect in the core datapath      24
+rst_core_n falling to all valid outputs low                6
+cancelled sample at the pin to its monitor sum             12
+REF_EN write response to the first accepted tx sample      262
+========================================================== ==================== Both resets together act as each alone, with the slave accepting
 its first transfer after its own synchronizer.
 
 7 Concurrent events

@@ -3,11 +3,11 @@
 # -----------------------------------------------------------------------------
 
 canceller_slice_TOP          := canceller_slice
-canceller_slice_RTL          := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+canceller_slice_RTL          := rtl/common/regfile_64x64.sv $(sort $(wildcard rtl/slice/*.sv))
 canceller_slice_MACROS       := fakeregfile_64x64
 
 # Outline, um
-canceller_slice_DIE          := 72.144 118.8
+canceller_slice_DIE          := 102.816 118.8
 
 # Macro columns: instance:side:centre as a fraction of the core height
 canceller_slice_MACRO_PLACE  := u_history:west:0.37 \

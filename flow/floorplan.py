@@ -41,11 +41,6 @@ def microns(value):
     return value / block.getDbUnitsPerMicron()
 
 
-def bounds(inst):
-    box = inst.getBBox()
-    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-
-
 # =============================================================================
 # Outline and core
 # =============================================================================
@@ -92,7 +87,7 @@ design.evalTclString(f"source {platform}/openRoad/make_tracks.tcl")
 
 def pin_side(inst):
     """Edge of the instance that holds its signal pins, from the placed geometry."""
-    box = bounds(inst)
+    box = inst.getBBox()
     centre_x = (box.xMin() + box.xMax()) / 2
     pins_x = []
     for iterm in inst.getITerms():
@@ -132,13 +127,13 @@ for entry in os.environ["MACRO_PLACE"].split():
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
 
-    box = bounds(inst)
+    box = inst.getBBox()
     assert (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
             and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()), f"{inst.getName()} lies outside the core"
     assert box.yMin() % origin_grid_y == 0, f"{inst.getName()} is off the M4 track and row grid"
     assert pin_side(inst) == ("east" if side == "west" else "west"), f"{inst.getName()} pins face the edge"
     for other in placed:
-        near = bounds(other)
+        near = other.getBBox()
         apart = (box.xMax() + 2 * halo <= near.xMin() or near.xMax() + 2 * halo <= box.xMin()
                  or box.yMax() + 2 * halo <= near.yMin() or near.yMax() + 2 * halo <= box.yMin())
         assert apart, f"{inst.getName()} and {other.getName()} overlap with their halos"
@@ -223,7 +218,7 @@ assert not missing, f"ports without a pin group: {missing}"
 for name, (side, position) in assigned.items():
     if side in ("east", "west"):
         for inst in placed:
-            box = bounds(inst)
+            box = inst.getBBox()
             assert not (box.yMin() - halo <= position <= box.yMax() + halo), f"{name} is behind {inst.getName()}"
 
 # =============================================================================
@@ -240,5 +235,5 @@ design.writeDb(f"{build}/2_1_floorplan.odb")
 print(f"die {microns(die_width):.3f} x {microns(die_height):.3f} um, "
       f"core {microns(core.dx()):.3f} x {microns(core.dy()):.3f} um")
 for inst in placed:
-    box = bounds(inst)
+    box = inst.getBBox()
     print(f"macro {inst.getName():40s} {inst.getOrient():3s} at ({microns(box.xMin()):.3f}, {microns(box.yMin()):.3f})")

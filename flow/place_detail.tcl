@@ -6,6 +6,10 @@ source flow/platform.tcl
 read_db $::env(BUILD)/3_2_stitch.odb
 read_corners SS
 read_sdc constraints/$::env(LEVEL).func.sdc
+
+# scan_en is freed here, since port buffering and design repair skip a
+# constant net and its fanout tree would not be built
+unset_case_analysis [get_ports scan_en]
 set_wire_models
 set_cell_choice
 
@@ -18,16 +22,14 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# buffer_ports passes over scan_en, which the functional mode holds constant
-set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-insert_buffer -net [get_nets [$scan_enable getName]] -buffer_cell BUFx2_ASAP7_75t_L \
-  -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-
 # =============================================================================
 # Repair and legalization
 # =============================================================================
 
 repair_design
+
+# Setup repair may swap in SLVT cells, whose share is measured afterwards
+repair_timing -setup -skip_last_gasp -max_utilization 85
 
 detailed_placement
 optimize_mirroring

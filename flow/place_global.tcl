@@ -6,6 +6,10 @@ source flow/platform.tcl
 read_db $::env(BUILD)/2_floorplan.odb
 read_corners SS
 read_sdc constraints/$::env(LEVEL).func.sdc
+
+# scan_en is freed here, since design repair skips a constant net and its
+# fanout tree would not be built
+unset_case_analysis [get_ports scan_en]
 set_wire_models
 set_cell_choice
 

@@ -9,21 +9,6 @@ set thresholds {L SL}
 set_thread_count $::env(THREADS)
 
 # =============================================================================
-# Physical views
-# =============================================================================
-
-proc read_physical_views {} {
-  global platform thresholds
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt $thresholds {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $::env(MACROS) {
-    read_lef $platform/lef/$macro.lef
-  }
-}
-
-# =============================================================================
 # Timing views
 # =============================================================================
 

@@ -3,11 +3,11 @@
 # -----------------------------------------------------------------------------
 
 reference_path_TOP           := reference_path
-reference_path_RTL           := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/reference/*.sv))
+reference_path_RTL           := rtl/common/sram_256x32.sv $(sort $(wildcard rtl/reference/*.sv))
 reference_path_MACROS        := fakeram7_256x32
 
 # Outline, um
-reference_path_DIE           := 50.976 118.8
+reference_path_DIE           := 26.352 118.8
 
 # Macro columns: instance:side:centre as a fraction of the core height
 reference_path_MACRO_PLACE   := u_delay_line:west:0.66

@@ -11,6 +11,17 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 
 read_sdc constraints/$::env(LEVEL).$mode.sdc
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# leaves every gated register of the shift mode untimed. The report holds
+# the scan flops' SE pins instead and times the gates' SE from scan_en.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  set_input_delay -clock clk_shift -max 5000 [get_ports scan_en]
+  set_input_delay -clock clk_shift -min 0    [get_ports scan_en]
+}
+
 set_wire_models
 set_routing_layers -signal M2-M5 -clock M2-M5
 estimate_parasitics -placement
@@ -28,7 +39,6 @@ report_checks -path_delay min -group_path_count 3 -digits 1              >> $tim
 
 set checks $reports/3_place.$mode.checks.txt
 check_setup -verbose                                                      > $checks
-report_checks -unconstrained -path_delay max -group_path_count 5         >> $checks
 report_check_types -max_slew -max_capacitance -max_fanout -violators     >> $checks
 
 # =============================================================================
@@ -65,6 +75,35 @@ if {$mode eq "func"} {
     incr count($kind)
     set area($kind) [expr {$area($kind) + $size}]
   }
+
+  # Outlines for the placement picture
+  set outlines [open $::env(BUILD)/3_place.outlines w]
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    switch -glob -- $name {
+      SDFH*   { set kind flop }
+      ICG*    { set kind gate }
+      BUF*    { set kind buffer }
+      TAPCELL* { set kind tap }
+      default { set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "logic"}] }
+    }
+    set box [$inst getBBox]
+    puts $outlines "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    puts $outlines "channel [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+      set box [$pin getBBox]
+      puts $outlines "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  set die [$block getDieArea]
+  puts $outlines "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  close $outlines
 
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] * $to_um2}]

@@ -23,9 +23,9 @@ set cell_libs [list \
   $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-# ABC keeps only the first of several Liberty files (the merged library lacks
-# inverters and buffers, and its mapper crashes), so it gets one merged file
-# with the cell groups of all.
+# The library that ABC merges from several Liberty files here lacks the
+# inverters and buffers, and its mapper then crashes. ABC is given one file
+# that holds the cell groups of all four instead.
 set merged_lib $build/lvt_ss_merged.lib
 set merged ""
 foreach lib $cell_libs {
@@ -46,7 +46,8 @@ puts $channel "$merged\n\}"
 close $channel
 set liberty_args [list -liberty $merged_lib]
 
-# DFFHQx4 has no scan twin. Scan flops and gates are placed by the flow only.
+# DFFHQx4 and the reset flops have no scan twin. Scan flops and clock gates
+# come only from the flow.
 set dont_use_args {}
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFASRHQN* *ASYNC*} {
   lappend dont_use_args -dont_use $pattern
@@ -73,9 +74,14 @@ hierarchy -check -top $design
 # Generic synthesis, flattened
 # =============================================================================
 
-synth -top $design -flatten -run :fine
+# Booth multipliers, and Kogge-Stone carry chains in place of ripple adders
+synth -top $design -flatten -booth -run :fine
 opt -full
-synth -top $design -flatten -noabc -run fine:check
+synth -top $design -flatten -noabc -run fine:check \
+  -extra-map $::env(PLATFORM_DIR)/../common/lcu_kogge_stone.v
+
+# Registers take the names of the RTL signals that they hold
+yosys rename -wire {t:$_*DFF*}
 
 # =============================================================================
 # Clock gates

@@ -18,8 +18,11 @@ RX_SPACING          = 36
 CORE_INIT_RX        = 70
 CORE_INIT_TX        = 262
 ENABLE_INIT_RX      = 70
+
+# The interface gives no enable time for the reference path. The core reset
+# figure is taken, since both are made of the same stations and clear.
 ENABLE_INIT_TX      = 262
-AXI_RESET_EDGES     = 3
+AXI_RESET_EDGES     = 4
 RESET_MIN_CORE      = 8
 RESET_MIN_AXI       = 8
 
@@ -631,7 +634,6 @@ class Duskwing:
         if reference is not None:
             self.running["reference"].append((reference_since, None))
 
-        self.adapt = adapt
 
     # Zone checks
     def check_zones(self):

@@ -62,10 +62,6 @@ def full_scale_word():
     return source
 
 
-def constant_word(value):
-    return lambda rng, cycle: value
-
-
 def random_word():
     return lambda rng, cycle: rng.getrandbits(32)
 
@@ -98,7 +94,6 @@ class Case:
         self.monitor_requests = []
         self.residual = None
         self.workload = False
-        self.end = 0
         self.resets.append(("core", 0, RELEASE_CYCLE))
         self.resets.append(("axi", 0, RELEASE_CYCLE))
 
@@ -115,18 +110,14 @@ class Case:
             self.transmit.append((cycle, source(self.rng, cycle)))
             cycle += dm.TX_SPACING
 
-    def tx_extra(self, cycle, source=None):
-        source = source or random_word()
-        self.transmit.append((cycle, source(self.rng, cycle)))
+    def tx_extra(self, cycle):
+        self.transmit.append((cycle, self.rng.getrandbits(32)))
 
-    def rx(self, link, start, stop, source=None, skip=()):
+    def rx(self, link, start, stop, source=None):
         cycle = self.rx_grid(link, start)
-        index = 0
         while cycle < stop:
-            if index not in skip:
-                self.receive.append([link, cycle, source])
+            self.receive.append([link, cycle, source])
             cycle += dm.RX_SPACING
-            index += 1
 
     def rx_all(self, start, stop, source=None):
         for link in range(4):
@@ -137,10 +128,6 @@ class Case:
 
     def channel(self, link, cycle, taps):
         self.channels[link].append((cycle, taps))
-
-    def last_rx_before(self, link, cycle):
-        times = [item[1] for item in self.receive if item[0] == link and item[1] < cycle]
-        return max(times) if times else None
 
     # AXI transfers
     def op(self, cycle, kind, address, data=0, strobe=0xF, **flags):
@@ -325,15 +312,15 @@ def write_case(case, root):
     last_event = max([cycle for cycle, _, _ in events] + [0])
     end = max(last_output, last_op + 200, last_event + dm.RX2OUT) + 100
 
-    residual = [0, 0, 0]
+    residual = [0, 0, 0, 0]
     summary = []
     if case.residual is not None:
-        mask, start = case.residual
+        mask, start, stop = case.residual
         limit = max(residual_limit(case, link) for link in range(4) if (mask >> link) & 1)
         for link in range(4):
             if not (mask >> link) & 1:
                 continue
-            values = [dm.unpack(word) for cycle, word in outputs[link] if cycle >= start]
+            values = [dm.unpack(word) for cycle, word in outputs[link] if start <= cycle < stop]
             mean = sum(i * i + q * q for i, q in values) / max(1, len(values))
             first_values = [dm.unpack(word) for _, word in outputs[link][:64]]
             initial = sum(i * i + q * q for i, q in first_values) / max(1, len(first_values))
@@ -342,15 +329,15 @@ def write_case(case, root):
             if not values or mean > limit:
                 raise dm.ScheduleError("%s: model residual %.0f on link %d over limit %d"
                                        % (case.name, mean, link, limit))
-        residual = [mask, start, limit]
+        residual = [mask, start, limit, stop]
 
     info = [len(events), len(case.operations)]
     offset = 0
     for link in range(4):
         info += [offset, len(outputs[link])]
         offset += len(outputs[link])
-    info += [end] + residual + [1 if case.workload else 0]
-    info += [dm.AXI_RESET_EDGES, dm.CORE_RESET_REACH]
+    info += [end] + residual[:3] + [1 if case.workload else 0]
+    info += [dm.AXI_RESET_EDGES, dm.CORE_RESET_REACH, residual[3]]
     info += [0] * (INFO_WORDS - len(info))
 
     phases = "tx phase %d, rx phases %s" % (case.tx_phase, " ".join(map(str, case.rx_phases)))
@@ -419,7 +406,7 @@ def case_workload():
     for link in range(4):
         for after in range(start, stop - 20000, 19 * 512):
             case.monitor_read(link, after + 2000 * link)
-    case.residual = (0xF, stop - 300 * dm.RX_SPACING)
+    case.residual = (0xF, stop - 300 * dm.RX_SPACING, stop + dm.RX2OUT)
     return case
 
 
@@ -431,11 +418,9 @@ def case_core_reset():
     for link in range(4):
         case.channel(link, 0, leakage_taps(case.rng))
 
-    # Traffic, then a minimum-length reset
+    # Traffic through a minimum-length reset
     first_stop = reference_ready + 420 * dm.RX_SPACING
-    case.tx(reference_ready, first_stop, gaussian_word(7000))
-    case.rx_all(slices_ready, first_stop)
-    assert_cycle = quiet_cycle(case, first_stop)
+    assert_cycle = first_stop + (first_stop & 1)
     release = case.core_reset(assert_cycle)
 
     # AXI traffic across the reset, one read in the first clk_axi cycle after it
@@ -452,37 +437,22 @@ def case_core_reset():
     cycle = case.read(cycle, dm.address_epsilon(2))
 
     # Recovery and convergence after the reset
-    second_start = release + dm.CORE_INIT_TX + 2
-    second_stop = second_start + 420 * dm.RX_SPACING
-    case.tx(second_start, second_stop, gaussian_word(7000))
-    case.rx_all(release + dm.CORE_INIT_RX + 4, second_stop)
+    second_stop = release + dm.CORE_INIT_TX + 420 * dm.RX_SPACING
     for link in range(4):
         case.monitor_read(link, second_stop - 40 * dm.RX_SPACING)
     case.read(second_stop - 200 * dm.RX_SPACING, dm.ADDRESS_STATUS)
 
     # A longer reset with reads while it is held
-    assert_cycle = quiet_cycle(case, second_stop)
+    assert_cycle = second_stop + (second_stop & 1)
     release = case.core_reset(assert_cycle, 120)
     case.read(assert_cycle + 30, dm.ADDRESS_STATUS)
     case.read(assert_cycle + 30 + OP_SPACING, dm.address_mon_lo(2))
     case.read(assert_cycle + 30 + 2 * OP_SPACING, dm.address_mon_hi(2))
     case.read(release, dm.address_nco_step(3))
-    case.residual = (0xF, second_stop - 120 * dm.RX_SPACING)
+    case.tx(reference_ready, release + 900, gaussian_word(7000))
+    case.rx_all(slices_ready, release + 900)
+    case.residual = (0xF, second_stop - 120 * dm.RX_SPACING, second_stop)
     return case
-
-
-def quiet_cycle(case, cycle):
-    """First even cycle from which outputs in flight are at least four cycles away."""
-    while True:
-        cycle += cycle & 1
-        busy = False
-        for link, time, _ in case.receive:
-            out = time + dm.RX2OUT
-            if cycle - 3 <= out <= cycle + 3 or cycle - 3 <= time + dm.RX_TO_SLICE <= cycle + 3:
-                busy = True
-        if not busy:
-            return cycle
-        cycle += 2
 
 
 def case_axi_reset():
@@ -499,6 +469,7 @@ def case_axi_reset():
     assert_cycle = stop + 2
     tx_resume = assert_cycle + dm.AXI_EFFECT_MAX + 2
     case.tx(tx_resume, tx_resume + 40 * dm.RX_SPACING, gaussian_word(6000))
+    case.rx_all(stop, tx_resume + 40 * dm.RX_SPACING)
     release = case.axi_reset(assert_cycle)
 
     # First access and register values after release
@@ -542,9 +513,7 @@ def case_both_resets():
     stop = reference_ready + 150 * dm.RX_SPACING
     case.tx(reference_ready, stop, gaussian_word(6000))
     case.rx_all(slices_ready, stop)
-    assert_cycle = quiet_cycle(case, stop - 20 * dm.RX_SPACING)
-    case.receive = [item for item in case.receive if item[1] < assert_cycle - 60]
-    case.transmit = [item for item in case.transmit if item[0] < assert_cycle - 20]
+    assert_cycle = stop - 20 * dm.RX_SPACING
     case.read(assert_cycle - 10, dm.address_mu(2), may_abort=True)
     case.core_reset(assert_cycle)
     release = case.axi_reset(assert_cycle)
@@ -672,7 +641,9 @@ def case_registers():
         cycle = case.read(cycle, dm.address_mon_hi(2))
 
     # Protection while a unit is enabled
+    enabled = cycle
     cycle = case.write(cycle, dm.ADDRESS_CONTROL, control_word(False, 0b0100, 0b0100))
+    cycle = case.read(enabled + 200, dm.ADDRESS_STATUS)
     for k in range(4):
         cycle = case.write(cycle, dm.address_mu(k), 0x100 + k)
         cycle = case.read(cycle, dm.address_mu(k))
@@ -732,9 +703,9 @@ def case_config():
     case.read(reference_ready + 100 * dm.RX_SPACING, dm.ADDRESS_STATUS)
 
     # Early samples on each link
-    for i in range(6):
+    for i, offset in enumerate((1, 3, 5, 7, 8, 8)):
         base = case.tx_grid(reference_ready + (40 + 10 * i) * dm.RX_SPACING)
-        case.tx_extra(base + 1 + i)
+        case.tx_extra(base + offset)
     for link in range(4):
         base = case.rx_grid(link, reference_ready + (60 + 5 * link) * dm.RX_SPACING)
         case.rx_extra(link, base + 10 + link)
@@ -884,7 +855,7 @@ CASES = (case_workload, case_core_reset, case_axi_reset, case_both_resets, case_
 # ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()

@@ -159,7 +159,7 @@ def test_reference_belongs_to_frame_twelve_cycles_later():
     operations, resets = enabled_system(20)
     ready = 20 + dm.AXI_EFFECT_MAX + dm.ENABLE_INIT_TX + 10
     transmit = [(ready, dm.pack((20000, 0))), (ready + 9, dm.pack((20000, 0)))]
-    late = ready + 9 + (dm.TX_TO_SLICE - dm.RX_TO_SLICE)
+    late = ready + 9 + 12
     for offset, expected_x in ((0, True), (-1, False)):
         model = dm.Duskwing()
         model.run(transmit, [(0, late + offset, 0)], list(operations), resets)

@@ -15,7 +15,7 @@ module duskwing_tb;
     localparam int OPERATION_DEPTH  = 2048;
     localparam int EXPECTED_DEPTH   = 32768;
     localparam int AXI_TIMEOUT      = 400;
-    localparam int ERROR_PRINTS     = 12;
+    localparam int ERROR_PRINTS     = 6;
 
     localparam logic [7:0] KIND_TX           = 8'h00;
     localparam logic [7:0] KIND_RX           = 8'h01;
@@ -43,6 +43,7 @@ module duskwing_tb;
     int           residual_mask;
     int           residual_start;
     int           residual_limit;
+    int           residual_stop;
     bit           workload;
     int           axi_reset_edges;
     int           core_reset_reach;
@@ -63,13 +64,14 @@ module duskwing_tb;
             expected_base[k]  = info[2 + 2 * k];
             expected_count[k] = info[3 + 2 * k];
         end
-        end_cycle      = info[10];
-        residual_mask  = info[11];
-        residual_start = info[12];
-        residual_limit = info[13];
-        workload       = info[14][0];
+        end_cycle        = info[10];
+        residual_mask    = info[11];
+        residual_start   = info[12];
+        residual_limit   = info[13];
+        workload         = info[14][0];
         axi_reset_edges  = info[15];
         core_reset_reach = info[16];
+        residual_stop    = info[17];
         if (^info[0] === 1'bx || end_cycle == 0) begin
             $display("ERROR case %s could not be read from %s", test_name, folder);
             $display("BENCH FAIL");
@@ -189,14 +191,36 @@ module duskwing_tb;
     // Error reporting
     // ------------------------------------------------------------------------
 
-    int errors = 0;
+    typedef enum int {
+        CANCEL_CYCLE,
+        CANCEL_DATA,
+        CANCEL_LINK,
+        TRANSFER,
+        RESET_STATE,
+        RESIDUAL,
+        SCHEDULE,
+        KINDS
+    } error_kind_t;
 
-    function automatic void fail(string message);
+    localparam string KIND_NAMES [KINDS] = '{"cancel cycle", "cancel data", "cancel link",
+                                              "transfer", "reset state", "residual", "schedule"};
+
+    int errors = 0;
+    int errors_of [KINDS];
+
+    initial begin
+        for (int i = 0; i < KINDS; i++) begin
+            errors_of[i] = 0;
+        end
+    end
+
+    function automatic void fail(error_kind_t kind, string message);
         errors++;
-        if (errors <= ERROR_PRINTS) begin
+        errors_of[kind]++;
+        if (errors_of[kind] <= ERROR_PRINTS) begin
             $display("ERROR cycle %0d: %s", cycle, message);
-        end else if (errors == ERROR_PRINTS + 1) begin
-            $display("ERROR further errors not printed");
+        end else if (errors_of[kind] == ERROR_PRINTS + 1) begin
+            $display("ERROR further %s errors not printed", KIND_NAMES[kind]);
         end
     endfunction
 
@@ -233,28 +257,28 @@ module duskwing_tb;
 
         for (int k = 0; k < 4; k++) begin
             if (core_low >= core_reset_reach && cancel_valid[k] !== 1'b0) begin
-                fail($sformatf("cancel%0d_valid high during core reset", k));
+                fail(RESET_STATE, $sformatf("cancel%0d_valid high during core reset", k));
             end
             if (cancel_valid[k] !== 1'b1) begin
                 if (cancel_valid[k] !== 1'b0) begin
-                    fail($sformatf("cancel%0d_valid unknown", k));
+                    fail(CANCEL_LINK, $sformatf("cancel%0d_valid unknown", k));
                 end else if (cancel_data[k] !== 32'h0) begin
-                    fail($sformatf("cancel%0d_data %08h while valid is low", k, cancel_data[k]));
+                    fail(CANCEL_LINK, $sformatf("cancel%0d_data %08h while valid is low", k, cancel_data[k]));
                 end
                 continue;
             end
 
             if (received[k] >= expected_count[k]) begin
-                fail($sformatf("cancel%0d unexpected sample %0d, data %08h",
+                fail(CANCEL_LINK, $sformatf("cancel%0d unexpected sample %0d, data %08h",
                                k, received[k], cancel_data[k]));
             end else begin
                 entry = expected[expected_base[k] + received[k]];
                 if (cycle != int'(entry[63:32])) begin
-                    fail($sformatf("cancel%0d sample %0d at cycle %0d, expected at cycle %0d",
+                    fail(CANCEL_CYCLE, $sformatf("cancel%0d sample %0d at cycle %0d, expected at cycle %0d",
                                    k, received[k], cycle, entry[63:32]));
                 end
                 if (cancel_data[k] !== entry[31:0]) begin
-                    fail($sformatf("cancel%0d sample %0d data %08h, expected %08h",
+                    fail(CANCEL_DATA, $sformatf("cancel%0d sample %0d data %08h, expected %08h",
                                    k, received[k], cancel_data[k], entry[31:0]));
                 end
             end
@@ -262,7 +286,7 @@ module duskwing_tb;
             if (last_output[k] >= 0 && cycle - last_output[k] > longest_gap) begin
                 longest_gap = cycle - last_output[k];
             end
-            if (residual_mask[k] && cycle >= residual_start) begin
+            if (residual_mask[k] && cycle >= residual_start && cycle < residual_stop) begin
                 residual_sum[k]   += power_of(cancel_data[k]);
                 residual_count[k] += 1;
             end
@@ -290,7 +314,7 @@ module duskwing_tb;
             event_word = stimulus[stimulus_index];
             kind       = event_word[39:32];
             if (int'(event_word[71:40]) < cycle) begin
-                fail($sformatf("stimulus event %0d for cycle %0d missed", stimulus_index,
+                fail(SCHEDULE, $sformatf("stimulus event %0d for cycle %0d missed", stimulus_index,
                                event_word[71:40]));
             end
             case (kind)
@@ -306,7 +330,7 @@ module duskwing_tb;
                 KIND_CORE_RELEASE: rst_core_n = 1'b1;
                 KIND_AXI_ASSERT:   rst_axi_n  = 1'b0;
                 KIND_AXI_RELEASE:  rst_axi_n  = 1'b1;
-                default: fail($sformatf("unknown stimulus kind %02h", kind));
+                default: fail(SCHEDULE, $sformatf("unknown stimulus kind %02h", kind));
             endcase
             stimulus_index++;
         end
@@ -366,18 +390,18 @@ module duskwing_tb;
         if (hs_b) begin
             need_b = 1'b0;
             if (axi_bresp_taken !== op[107:104]) begin
-                fail($sformatf("transfer %0d write to %03h: bresp %0d, expected %0d",
+                fail(TRANSFER, $sformatf("transfer %0d write to %03h: bresp %0d, expected %0d",
                                op_index, op[123:112], axi_bresp_taken, op[107:104]));
             end
         end
         if (hs_r) begin
             need_r = 1'b0;
             if (axi_rresp_taken !== op[103:100]) begin
-                fail($sformatf("transfer %0d read of %03h: rresp %0d, expected %0d",
+                fail(TRANSFER, $sformatf("transfer %0d read of %03h: rresp %0d, expected %0d",
                                op_index, op[123:112], axi_rresp_taken, op[103:100]));
             end
             if ((axi_rdata_taken & op[31:0]) !== op[63:32]) begin
-                fail($sformatf("transfer %0d read of %03h: data %08h, expected %08h under mask %08h",
+                fail(TRANSFER, $sformatf("transfer %0d read of %03h: data %08h, expected %08h under mask %08h",
                                op_index, op[123:112], axi_rdata_taken, op[63:32], op[31:0]));
             end
         end
@@ -394,7 +418,7 @@ module duskwing_tb;
         axi_arvalid = 1'b0;
         if (op_active) begin
             if (!may_abort(op)) begin
-                fail($sformatf("transfer %0d lost in an AXI reset", op_index));
+                fail(TRANSFER, $sformatf("transfer %0d lost in an AXI reset", op_index));
             end
             ops_aborted++;
             op_active = 1'b0;
@@ -416,7 +440,7 @@ module duskwing_tb;
         need_r    = need_ar;
         edge_checked = 1'b0;
         if (cycle > op_cycle(op) + 1) begin
-            fail($sformatf("transfer %0d issued at cycle %0d, scheduled for %0d",
+            fail(SCHEDULE, $sformatf("transfer %0d issued at cycle %0d, scheduled for %0d",
                            op_index, cycle, op_cycle(op)));
         end
 
@@ -443,12 +467,12 @@ module duskwing_tb;
             if (axi_low_before && (axi_awready !== 1'b0 || axi_wready !== 1'b0 ||
                                    axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
                                    axi_rvalid !== 1'b0)) begin
-                fail("AXI ready or response valid high during AXI reset");
+                fail(RESET_STATE, "AXI ready or response valid high during AXI reset");
             end
             drop_transfer();
             while (op_index < operation_count && op_cycle(operations[op_index]) <= cycle) begin
                 if (!may_abort(operations[op_index])) begin
-                    fail($sformatf("transfer %0d scheduled during AXI reset", op_index));
+                    fail(SCHEDULE, $sformatf("transfer %0d scheduled during AXI reset", op_index));
                 end
                 ops_aborted++;
                 op_index++;
@@ -469,7 +493,7 @@ module duskwing_tb;
             ops_checked++;
         end
         if (op_active && cycle - op_issue > AXI_TIMEOUT) begin
-            fail($sformatf("transfer %0d to %03h not finished after %0d cycles",
+            fail(TRANSFER, $sformatf("transfer %0d to %03h not finished after %0d cycles",
                            op_index, op[123:112], AXI_TIMEOUT));
             op_active = 1'b0;
             op_index++;
@@ -510,10 +534,10 @@ module duskwing_tb;
         hs_b  = axi_bready && axi_bvalid === 1'b1 && need_b && !need_aw && !need_w;
         hs_r  = axi_rready && axi_rvalid === 1'b1 && need_r && !need_ar;
         if (axi_bvalid === 1'b1 && !(op_active && need_b && !need_aw && !need_w)) begin
-            fail("axi_bvalid with no write waiting for a response");
+            fail(TRANSFER, "axi_bvalid with no write waiting for a response");
         end
         if (axi_rvalid === 1'b1 && !(op_active && need_r && !need_ar)) begin
-            fail("axi_rvalid with no read waiting for a response");
+            fail(TRANSFER, "axi_rvalid with no read waiting for a response");
         end
         axi_bresp_taken = axi_bresp;
         axi_rresp_taken = axi_rresp;
@@ -524,7 +548,7 @@ module duskwing_tb;
             edge_checked = 1'b1;
             first_edges++;
             if (axi_edges != axi_reset_edges) begin
-                fail($sformatf("transfer %0d after AXI reset taken on clk_axi edge %0d, expected %0d",
+                fail(RESET_STATE, $sformatf("transfer %0d after AXI reset taken on clk_axi edge %0d, expected %0d",
                                op_index, axi_edges, axi_reset_edges));
             end
         end
@@ -560,12 +584,12 @@ module duskwing_tb;
 
         for (int k = 0; k < 4; k++) begin
             if (received[k] != expected_count[k]) begin
-                fail($sformatf("cancel%0d gave %0d samples, expected %0d",
+                fail(CANCEL_LINK, $sformatf("cancel%0d gave %0d samples, expected %0d",
                                k, received[k], expected_count[k]));
             end
         end
         if (op_index < operation_count) begin
-            fail($sformatf("%0d of %0d transfers done", op_index, operation_count));
+            fail(TRANSFER, $sformatf("%0d of %0d transfers done", op_index, operation_count));
         end
 
         for (int k = 0; k < 4; k++) begin
@@ -576,7 +600,7 @@ module duskwing_tb;
             $display("residual cancel%0d: mean power %0d over %0d samples, limit %0d",
                      k, mean, residual_count[k], residual_limit);
             if (mean < 0 || mean > residual_limit) begin
-                fail($sformatf("cancel%0d residual %0d above the floor limit %0d",
+                fail(RESIDUAL, $sformatf("cancel%0d residual %0d above the floor limit %0d",
                                k, mean, residual_limit));
             end
         end
@@ -590,7 +614,11 @@ module duskwing_tb;
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
-            $display("%0d errors", errors);
+            for (int i = 0; i < KINDS; i++) begin
+                if (errors_of[i] > 0) begin
+                    $display("%0d %s errors", errors_of[i], KIND_NAMES[i]);
+                end
+            end
             $display("BENCH FAIL");
         end
         $finish;

@@ -7,31 +7,6 @@ import fnmatch
 import json
 import pathlib
 
-# Planned outlines, um
-OUTLINES = {
-    "reference_path":  (50.976, 118.8),
-    "canceller_slice": (72.144, 118.8),
-}
-
-# Pin sides: first matching pattern wins, span is a fraction of the edge
-PIN_SIDES = {
-    "reference_path": [
-        ("tx_*",   "W", (0.10, 0.90)),
-        ("ref_*",  "S", (0.60, 0.95)),
-        ("clk",    "S", (0.48, 0.52)),
-        ("rst_n",  "S", (0.40, 0.46)),
-        ("*",      "N", (0.20, 0.95)),
-    ],
-    "canceller_slice": [
-        ("ref_*",    "S", (0.05, 0.42)),
-        ("clk",      "S", (0.48, 0.52)),
-        ("rst_n",    "S", (0.43, 0.47)),
-        ("rx_*",     "S", (0.55, 0.95)),
-        ("cancel_*", "N", (0.05, 0.45)),
-        ("*",        "N", (0.50, 0.95)),
-    ],
-}
-
 # Ideal-clock budget at the partition pins, ps
 SETUP_PS = 200.0
 CLOCK_TO_OUTPUT_PS = 200.0
@@ -60,28 +35,36 @@ def bit_names(name, port):
     return [f"{name}[{first + i}]" for i in range(len(bits))]
 
 
-def side_of(module, name):
-    for pattern, side, span in PIN_SIDES[module]:
-        if fnmatch.fnmatchcase(name, pattern):
-            return side, span
-    raise ValueError(name)
+def pin_groups(specs, ports):
+    """Bits of each edge:from:to:names group, in the order the names are given."""
+    bits = [(bit, port["direction"]) for name, port in ports.items() for bit in bit_names(name, port)]
+    taken = set()
+    groups = []
+    for spec in specs:
+        side, start, end, names = spec.split(":")
+        members = []
+        for pattern in names.split(","):
+            literal = pattern.replace("[", "[[]")
+            members += [(bit, direction) for bit, direction in bits
+                        if bit not in taken and fnmatch.fnmatchcase(bit, literal)]
+            taken.update(bit for bit, _ in members)
+        groups.append((side[0].upper(), float(start), float(end), members))
+    missing = [bit for bit, _ in bits if bit not in taken]
+    if missing:
+        raise SystemExit(f"pins without a side: {missing[:8]}")
+    return groups
 
 
-def place_pins(module, ports, width, height):
-    groups = {}
-    for name, port in ports.items():
-        side, span = side_of(module, name)
-        groups.setdefault((side, span), []).extend((name, port["direction"], bit) for bit in bit_names(name, port))
+def place_pins(groups, width, height):
     pins = []
-    for (side, span), members in groups.items():
+    for side, start, end, members in groups:
         length = width if side in "NS" else height
-        start, end = span[0] * length, span[1] * length
         pitch, offset = (M5_PITCH, M5_OFFSET) if side in "NS" else (M4_PITCH, M4_OFFSET)
-        step = pitch * max(1, int((end - start) / len(members) / pitch))
-        if step * len(members) > end - start:
-            raise SystemExit(f"{module}: {len(members)} pins do not fit on edge {side}")
-        for i, (name, direction, bit) in enumerate(members):
-            centre = snap(start + (i + 0.5) * step, pitch, offset)
+        step = pitch * max(1, int((end - start) * length / len(members) / pitch))
+        if step * len(members) > (end - start) * length:
+            raise SystemExit(f"{len(members)} pins do not fit on edge {side}")
+        for i, (bit, direction) in enumerate(members):
+            centre = snap(start * length + (i + 0.5) * step, pitch, offset)
             if side == "S":
                 rect = (centre - PIN_WIDTH / 2, 0.0, centre + PIN_WIDTH / 2, PIN_DEPTH)
             elif side == "N":
@@ -214,21 +197,24 @@ def write_liberty(path, module, ports, width, height, corner):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ports", required=True, help="yosys JSON holding the partition modules")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--ports", required=True, help="yosys JSON holding the partition module")
+    parser.add_argument("--module", required=True)
+    parser.add_argument("--outline", required=True, nargs=2, type=float, help="width and height, um")
+    parser.add_argument("--pins", required=True, nargs="+", help="edge:from:to:names groups")
     parser.add_argument("--corners", default="SS FF")
+    parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    modules = json.loads(pathlib.Path(args.ports).read_text())["modules"]
+    ports = json.loads(pathlib.Path(args.ports).read_text())["modules"][args.module]["ports"]
+    width, height = args.outline
+    pins = place_pins(pin_groups(args.pins, ports), width, height)
+
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for module, (width, height) in OUTLINES.items():
-        ports = modules[module]["ports"]
-        pins = place_pins(module, ports, width, height)
-        write_lef(out / f"{module}.lef", module, pins, width, height)
-        for corner in args.corners.split():
-            write_liberty(out / f"{module}_{corner}.lib", module, ports, width, height, corner)
-        print(f"{module}: {width} x {height} um, {len(pins)} signal pins")
+    write_lef(out / f"{args.module}.lef", args.module, pins, width, height)
+    for corner in args.corners.split():
+        write_liberty(out / f"{args.module}.{corner}.lib", args.module, ports, width, height, corner)
+    print(f"{args.module}: {width} x {height} um, {len(pins)} signal pins")
 
 
 if __name__ == "__main__":

@@ -21,8 +21,10 @@ module farrow_lane (
         input logic [5:0]         fraction,
         input logic signed [21:0] coefficient
     );
+        logic signed [6:0]  weight;
         logic signed [27:0] product;
-        product = 28'(previous) * 28'(signed'({1'b0, fraction}));
+        weight  = {1'b0, fraction};
+        product = 28'(previous) * 28'(weight);
         return 22'(product >>> 6) + coefficient;
     endfunction
 

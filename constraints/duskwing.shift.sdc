@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# duskwing.shift.sdc : scan shift constraints of the top
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# clk_shift
+# ============================================================================
+
+create_clock -name clk_shift -period 10000 [get_ports clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Margins
+# ============================================================================
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# SRAM views exist only at the typical corner, so they take twice the derate.
+set typical_only [get_lib_cells -quiet {*/fakeram7_256x32 */fakeregfile_64x64}]
+if {[llength $typical_only]} {
+    set_timing_derate -cell_delay -early 0.90 $typical_only
+    set_timing_derate -cell_delay -late 1.10 $typical_only
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift: every scan flop takes its scan input, the AXI clock gate is held
+# open, and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ============================================================================
+# Port electrical
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Ports on clk_shift
+# ============================================================================
+
+# The tester drives and samples every pin at a quarter of the shift period.
+set shift_outside [at_mean_arrival clk_shift]
+set shift_inputs  [get_ports -filter "direction == input" {tx_* rx* axi_* clk_axi_en rst_* scan_in*}]
+
+set_input_delay {*}$shift_outside -max 2500 $shift_inputs
+set_input_delay {*}$shift_outside -min 0    $shift_inputs
+
+set_output_delay {*}$shift_outside -max 2500 [all_outputs]
+set_output_delay {*}$shift_outside -min 0    [all_outputs]

@@ -1,0 +1,204 @@
+===============================================================================
+Duskwing partition floorplans
+===============================================================================
+
+The canceller slice and the reference partition are hardened once each and
+placed by the top, the slice four times. Each outline is sized from the
+partition's first synthesis at a utilization of 53% of the die, with a height
+of 118.8 um so that it fits the top's partition band from 6.5 to 125.3 um.
+Widths and heights are whole steps of the top's origin grid (0.432 um in x,
+2.16 um in y), so that every copy of a partition lands on the same rows and
+M4 and M5 tracks.
+
+1 Common rules
+===============================================================================
+
+1.1 Grid, core and taps
+-------------------------------------------------------------------------------
+
+The grid values that every partition follows are given in the following
+table.
+
+========================= ===================================================
+Item                      Value
+========================= ===================================================
+placement site            asap7sc7p5t, 0.054 x 0.27 um
+origin grid of the top    0.432 x 2.16 um (8 sites, 8 rows)
+height                    118.8 um (55 grid steps, 440 rows)
+core inset                1.08 um on every side (20 sites, 4 rows)
+macro origin in y         multiple of 2.16 um, so macro pins lie on M4 tracks
+macro origin in x         flush with the core edge, on the site grid
+tap and end cap cell      TAPCELL_ASAP7_75t_L, taps every 25 um
+========================= ===================================================
+
+A macro origin in y must be a multiple of 2.16 um because that is the least
+common multiple of the row height (0.27 um) and the M4 track pitch
+(0.048 um), which the macro's M4 pins follow.
+
+1.2 Layers and power
+-------------------------------------------------------------------------------
+
+Signals route on M1 to M5. Pins on the east and west edges are on M4, those
+on the north and south edges on M5, each 0.024 um wide and 0.24 um deep on a
+routing track. The grid has M1 and M2 rails on every row (0.018 um wide,
+0.54 um pitch) and vertical M5 straps, 0.12 um wide, VDD and VSS 0.072 um
+apart, at a pitch of 2.976 um (62 M5 tracks) from an offset of 1.5 um. The
+M5 straps are the partition's supply pins. They cross the macros and meet
+the macros' M4 supply bars through V4, without a ring, so that the M4 signal
+pins on the east and west edges stay free.
+
+1.3 Macro keep-outs
+-------------------------------------------------------------------------------
+
+Every macro has a hard halo of 1.08 um, where rows are cut. On its pin side a
+soft blockage keeps global placement back, so that the hold buffers that the
+macro inputs will need after the clock tree still find room beside the pins.
+Each input that switches is expected to need about five BUFx2 (0.0729 um2
+each) to meet the macros' 50 ps hold time. The channel is twice the
+width that those buffers fill at a density of 0.5 along the macro column,
+rounded up to a multiple of 2.16 um, as derived in the following table.
+
+======================= ================= ================= ==================
+Item                    fakeregfile_64x64 fakeram7_256x32   Unit
+======================= ================= ================= ==================
+switching inputs        78                42                per macro
+hold buffer area        28.4              15.3              um2 per macro
+macros in a column      2                 1
+column height           58.24             42.0              um
+width at density 0.5    1.95              0.73              um
+channel                 4.32              2.16              um
+======================= ================= ================= ==================
+
+The register file's 64 mask inputs are tied high by its wrapper, so only its
+addresses, write data and enables count.
+
+1.4 Scan chains
+-------------------------------------------------------------------------------
+
+Every flop is replaced by its scan twin (DFFHQNx1 by SDFHx1) on the
+floorplan, and every clock gate's SE is tied to ``scan_en``. After global
+placement the flops are cut into four vertical strips of equal count, one
+chain each, and each strip is walked from the south edge to the north edge in
+bands of four rows, alternating direction. ``scan_in[i]`` enters on the south
+edge and ``scan_out[i]`` leaves on the north edge, with chain 0 in the
+westmost strip. SDFHx1 has only an inverted output, so every cell of a chain
+inverts. The flow writes the chains in shift order to
+``build/LEVEL/scan_chains.json`` for the shift simulation.
+
+2 Canceller slice
+===============================================================================
+
+2.1 Outline
+-------------------------------------------------------------------------------
+
+The outline follows from the first synthesis as shown in the following table.
+
+================================= ============ ===============================
+Item                              Value        Note
+================================= ============ ===============================
+cells after synthesis             39,748       3,841 flops, 17 clock gates
+standard cell area                5,238.3 um2  LVT, before scan
+scan flop increment               280.0 um2    3,841 x 0.0729 um2
+macro area                        936.3 um2    4 x 8.36 x 28 um
+area at 53%                       12,178.6 um2 die area
+width at 118.8 um                 102.51 um    before rounding
+outline width                     102.816 um   238 grid steps, height 118.8
+core width                        100.656 um   height 116.64 um
+================================= ============ ===============================
+
+The slice synthesizes to 1.66 times the 24,000 cells of the plan, so its
+outline is 30.7 um wider than the 72.1 um that the top floorplan allows for
+it.
+
+2.2 Macros
+-------------------------------------------------------------------------------
+
+The register files stand in two columns with their pins facing the datapath
+between them, as listed in the following table. Origins are the lower left
+corners of the placed outlines.
+
+============== ======= =========== ============== ==========
+Instance       Column  Orientation Origin (um)    Pins face
+============== ======= =========== ============== ==========
+u_history      west    MY          1.08, 30.24    east
+u_delayed      west    MY          1.08, 60.48    east
+u_taps_work    east    R0          93.366, 30.24  west
+u_taps_next    east    R0          93.366, 60.48  west
+============== ======= =========== ============== ==========
+
+2.3 Pins
+-------------------------------------------------------------------------------
+
+Pins are spread evenly over the spans in the following table, which are
+fractions of the edge from its west end. Buses run from bit 0 at the west.
+
+====== ============ ===========================================================
+Edge   Span         Ports
+====== ============ ===========================================================
+south  0.04 - 0.16  scan_en, scan_in[3:0]
+south  0.18 - 0.46  ref_valid, ref_data[31:0]
+south  0.48 - 0.52  clk, rst_n
+south  0.54 - 0.82  rx_valid, rx_data[31:0]
+north  0.04 - 0.16  scan_out[3:0]
+north  0.18 - 0.40  cancel_valid, cancel_data[31:0]
+north  0.42 - 0.96  cfg_enable, cfg_adapt, cfg_nco_step, cfg_mu, cfg_epsilon,
+                    stat_running
+====== ============ ===========================================================
+
+3 Reference partition
+===============================================================================
+
+3.1 Outline
+-------------------------------------------------------------------------------
+
+The outline follows from the first synthesis as shown in the following table.
+
+================================= ============ ===============================
+Item                              Value        Note
+================================= ============ ===============================
+cells after synthesis             9,687        735 flops, no clock gate
+standard cell area                1,248.5 um2  LVT, before scan
+scan flop increment               53.6 um2     735 x 0.0729 um2
+macro area                        351.1 um2    8.36 x 42 um
+area at 53%                       3,119.3 um2  die area
+width at 118.8 um                 26.26 um     before rounding
+outline width                     26.352 um    61 grid steps, height 118.8
+core width                        24.192 um    height 116.64 um
+================================= ============ ===============================
+
+The partition needs about half of the 51 um that the top floorplan allows for
+it. Its rows are short enough that the end caps alone keep every cell within
+the tap distance.
+
+3.2 Macro
+-------------------------------------------------------------------------------
+
+The SRAM stands on the west edge above the transmit pins, with its pins
+facing east, as listed in the following table.
+
+============== ======= =========== ============== ==========
+Instance       Column  Orientation Origin (um)    Pins face
+============== ======= =========== ============== ==========
+u_delay_line   west    MY          1.08, 56.16    east
+============== ======= =========== ============== ==========
+
+3.3 Pins
+-------------------------------------------------------------------------------
+
+Pins are spread evenly over the spans in the following table. Spans on the
+west edge count from its south end.
+
+====== ============ ===========================================================
+Edge   Span         Ports
+====== ============ ===========================================================
+west   0.08 - 0.36  tx_valid, tx_data[31:0]
+south  0.04 - 0.20  scan_en, scan_in[3:0]
+south  0.46 - 0.54  clk, rst_n
+south  0.60 - 0.96  ref_valid, ref_data[31:0]
+north  0.04 - 0.20  scan_out[3:0]
+north  0.30 - 0.90  cfg_enable, cfg_coarse_delay[7:0], cfg_fine_delay[5:0],
+                    stat_running
+====== ============ ===========================================================
+
+The transmit pins lie below the SRAM, whose M4 blockage would otherwise stand
+between them and the logic.
