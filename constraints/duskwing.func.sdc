@@ -112,7 +112,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 # Scan
 # ============================================================================
 
-# With scan_en at 0 every flop takes its functional input, so no data moves
-# from scan_in, and scan_out is read only while shifting.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chains carry no data while scan_en is 0, and the east scan pins reach
+# the reference partition's chain across the whole die. A zero outside delay
+# keeps the chain ends constrained without spending a budget on them.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+
+set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

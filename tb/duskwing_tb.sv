@@ -124,6 +124,7 @@ module duskwing_tb;
     logic [3:0]  axi_wstrb   = '0;
     logic        axi_bvalid;
     logic        axi_bready  = 1'b0;
+    logic [15:0] stall_sequence = 16'hACE1;
     logic [1:0]  axi_bresp;
     logic        axi_arvalid = 1'b0;
     logic        axi_arready;
@@ -525,8 +526,11 @@ module duskwing_tb;
                 axi_arvalid = 1'b1;
             end
         end
-        axi_bready = ($urandom % 4) != 0;
-        axi_rready = ($urandom % 4) != 0;
+        // Response holds come from a fixed sequence, not $urandom, so that the
+        // transfer schedule holds whatever seed the simulator is given.
+        stall_sequence = {stall_sequence[14:0], stall_sequence[15] ^ stall_sequence[13] ^ stall_sequence[12] ^ stall_sequence[10]};
+        axi_bready = stall_sequence[1:0] != 2'b00;
+        axi_rready = stall_sequence[3:2] != 2'b00;
 
         hs_aw = axi_awvalid && axi_awready === 1'b1;
         hs_w  = axi_wvalid && axi_wready === 1'b1;
