@@ -102,10 +102,14 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 # ============================================================================
 
 # Both resets are asserted without a clock and released through two-stage
-# synchronizers. Each is bounded to one period of the clock that releases
-# it, and hold is not checked because the synchronizer resamples it.
-set_max_delay -ignore_clock_latency 904.22 -from [get_ports rst_core_n]
-set_max_delay -ignore_clock_latency 1808.44 -from [get_ports rst_axi_n]
+# synchronizers. Each is bounded to its synchronizer's reset pins within one
+# period of the clock that releases it, and hold is not checked because the
+# synchronizer resamples it. The test bypass behind the synchronizer is held
+# off by test_mode and is left without a bound here.
+set core_sync_pins [get_pins -of_objects [get_cells *u_core_reset_sync*] -filter "lib_pin_name == RESETN"]
+set axi_sync_pins  [get_pins -of_objects [get_cells *u_axi_reset_sync*] -filter "lib_pin_name == RESETN"]
+set_max_delay -ignore_clock_latency 904.22  -from [get_ports rst_core_n] -to $core_sync_pins
+set_max_delay -ignore_clock_latency 1808.44 -from [get_ports rst_axi_n]  -to $axi_sync_pins
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 
 # ============================================================================

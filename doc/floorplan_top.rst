@@ -44,14 +44,14 @@ north corridor              7.560     cancelled staging and residual stations
 The die is then
 
 * width = 6.048 + W_ref + 10.368 + 4 W_slice + 3 x 9.936 + 18.144
-* height = 6.480 + H + 7.560, with H = 118.8 um for both partitions
+* height = 6.480 + H + 7.560, with H the common partition height
 
-With the planned outlines (W_ref = 50.976, W_slice = 72.144) this gives
-403.920 x 132.840 um (3.04:1) and a slice pitch of 82.080 um. The partition
-flow now sets W_ref = 26.352 and W_slice = 102.816, which gives
-501.984 x 132.840 um (3.78:1) and a slice pitch of 112.752 um. The floorplan
-script reads the widths from the partition LEF, so the die follows the
-partitions without a change to the script.
+With the planned outlines (W_ref = 50.976, W_slice = 72.144, H = 118.8) this
+gives 403.920 x 132.840 um (3.04:1) and a slice pitch of 82.080 um. The
+partition flow now sets W_ref = 23.328, W_slice = 89.856 and H = 136.08,
+which gives 447.120 x 150.120 um (2.98:1) and a slice pitch of 99.792 um.
+The floorplan script reads the widths and the height from the partition LEF,
+so the die follows the partitions without a change to the script.
 
 2 Partitions
 ===============================================================================
@@ -62,11 +62,11 @@ table. All partitions are placed in orientation R0 and fixed.
 ============== ================= ========== ========== ================
 Instance       Master            x, um      y, um      Size, um
 ============== ================= ========== ========== ================
-u_reference    reference_path    6.048      6.480      26.352 x 118.8
-u_slice0       canceller_slice   42.768     6.480      102.816 x 118.8
-u_slice1       canceller_slice   155.520    6.480      102.816 x 118.8
-u_slice2       canceller_slice   268.272    6.480      102.816 x 118.8
-u_slice3       canceller_slice   381.024    6.480      102.816 x 118.8
+u_reference    reference_path    6.048      6.480      23.328 x 136.08
+u_slice0       canceller_slice   39.744     6.480      89.856 x 136.08
+u_slice1       canceller_slice   139.536    6.480      89.856 x 136.08
+u_slice2       canceller_slice   239.328    6.480      89.856 x 136.08
+u_slice3       canceller_slice   339.120    6.480      89.856 x 136.08
 ============== ================= ========== ========== ================
 
 3 Pins
@@ -106,9 +106,9 @@ reserved between the stacks.
 4.2 Grid
 -------------------------------------------------------------------------------
 
-The grid layers are given in the following table. The M8 pitch puts one VDD
-and VSS pair inside each corridor, and the M9 pitch one pair inside the east
-region.
+The grid layers are given in the following table. At the planned outline
+the M8 pitch puts one VDD and VSS pair inside each corridor, and the M9 pitch
+one pair inside the east region.
 
 ===== ============ ======== ========= ======== ==========================================
 Layer Direction    Width    Spacing   Pitch    Use
@@ -150,3 +150,45 @@ The real views are taken from ``build/LEVEL/views/LEVEL.lef`` and
 ``build/LEVEL/views/LEVEL.CORNER.lib`` once they exist, where the Liberty
 must be written with one corner loaded and from an SDC without
 ``set_driving_cell``.
+
+7 Placed results
+===============================================================================
+
+The results below come from the placed top at SS (0.63 V, 100 C) with ideal
+clocks, estimated wire parasitics and the placeholder partition views. They
+are estimates until the partition views and the clock tree are in.
+
+The worst setup slack of each interface is given in the following table.
+
+====================== =========== ==============================================
+Interface              Slack, ps   Worst endpoint
+====================== =========== ==============================================
+transmit input         269.9       u_reference/tx_valid
+receive input          392.9       receive staging of slice 3
+cancelled output       197.8       cancel3_data[20]
+AXI input              624.9       register file write data
+AXI output             685.4       axi_rdata[10]
+AXI clock enable       403.3       clock gate enable
+into the slices        427.1       u_slice0/cfg_adapt
+top registers          -149.0      residual monitor 0, window sum bit 46
+====================== =========== ==============================================
+
+The residual monitors' window sum is the only failing path. Its 48-bit add,
+window compare and result multiplexer take about 700 ps of logic, and the
+placer spreads each monitor along the 7.56 um north corridor, which adds
+about 300 ps of wire.
+
+The use of each region is given in the following table. Cells in the
+channels are port and repair buffers.
+
+================ ======== =========== =========== ========
+Region           Cells    Used, um2   Area, um2   Use, %
+================ ======== =========== =========== ========
+south corridor   1096     132.4       2779.8      4.8
+north corridor   14624    1794.1      3243.1      55.3
+east region      7592     834.5       2723.8      30.6
+west margin      1045     33.1        823.0       4.0
+channels         4050     119.9       5467.2      2.2
+================ ======== =========== =========== ========
+
+The top holds 21,773 standard cells, of which 2,455 (11.3%) are SLVT.

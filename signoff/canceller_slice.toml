@@ -47,6 +47,14 @@ modes      = ["func"]
 input_ns   = [0.0, 0.70422]
 output_ns  = [0.0, 0.70422]
 
+# Scan shift runs at 100 MHz, so half of its 10 ns period is given to each
+# side of a partition port.
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_ns   = [0.0, 5.0]
+output_ns  = [0.0, 5.0]
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -34,6 +34,18 @@ model = ["rtl/macro_models/fakeregfile_64x64.sv"]
 name  = "fakeram7_256x32"
 model = ["rtl/macro_models/fakeram7_256x32.sv"]
 
+[[macro]]
+name = "reference_path"
+lef  = "build/reference_path/views/reference_path.lef"
+gds  = "build/reference_path/6_final.gds"
+lib  = { slow = "build/reference_path/views/reference_path.SS.lib", fast = "build/reference_path/views/reference_path.FF.lib" }
+
+[[macro]]
+name = "canceller_slice"
+lef  = "build/canceller_slice/views/canceller_slice.lef"
+gds  = "build/canceller_slice/6_final.gds"
+lib  = { slow = "build/canceller_slice/views/canceller_slice.SS.lib", fast = "build/canceller_slice/views/canceller_slice.FF.lib" }
+
 # ------------------------------------------------------------------------------
 # Ports and crossings
 # ------------------------------------------------------------------------------
@@ -42,6 +54,25 @@ model = ["rtl/macro_models/fakeram7_256x32.sv"]
 name     = ["clk_axi_en"]
 modes    = ["func"]
 input_ns = [0.0, 0.405]
+
+# Scan ports carry data in the functional mode too, so they get the budgets of
+# the other data pins; in shift every functional port has a quarter of the
+# 10 ns period outside.
+[[timing.port]]
+name       = ["scan_in*", "scan_en", "test_mode"]
+modes      = ["func"]
+input_ns   = [0.0, 0.405]
+
+[[timing.port]]
+name       = ["scan_out*"]
+modes      = ["func"]
+output_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_ns   = [0.0, 2.5]
+output_ns  = [0.0, 2.5]
 
 [[crossing]]
 scheme = "reset"

@@ -22,7 +22,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # partitions' own obstructions cut them over each partition.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# Mesh: the M8 pitch of 12.6 um puts one pair in each corridor
+# M8 and M9 mesh
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.6 -offset 1.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 

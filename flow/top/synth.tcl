@@ -79,7 +79,7 @@ abc -liberty $merged_lib -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -D $period
 setundef -zero
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
+hilomap -hicell TIEHIx1_ASAP7_75t_$vt H -locell TIELOx1_ASAP7_75t_$vt L
 insbuf -buf BUFx2_ASAP7_75t_$vt A Y
 opt_clean -purge
 check -assert
