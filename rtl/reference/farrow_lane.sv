@@ -13,19 +13,70 @@ module farrow_lane (
 );
 
     // ------------------------------------------------------------------------
+    // Carry-save adder
+    // ------------------------------------------------------------------------
+
+    // Wide enough for the scaling sum. Narrower sums use the same adder and
+    // synthesis drops the unused upper bits.
+    localparam int WIDTH = 37;
+
+    typedef struct packed {
+        logic [WIDTH-1:0] carry;
+        logic [WIDTH-1:0] sum;
+    } redundant_t;
+
+    function automatic redundant_t carry_save(
+        input logic [WIDTH-1:0] first,
+        input logic [WIDTH-1:0] second,
+        input logic [WIDTH-1:0] third
+    );
+        redundant_t result;
+        result.sum   = first ^ second ^ third;
+        result.carry = ((first & second) | (first & third) | (second & third)) << 1;
+        return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Horner step
     // ------------------------------------------------------------------------
 
+    // The six partial products of FINE and the coefficient, shifted up by six
+    // places, are reduced in carry-save form ahead of one carry-propagate add.
+    // A multiply followed by a separate add does not fit the cycle. The shift
+    // by six is taken from the exact sum, which gives the floor of the
+    // product plus the coefficient.
     function automatic logic signed [21:0] horner_step(
         input logic signed [21:0] previous,
         input logic [5:0]         fraction,
-        input logic signed [21:0] coefficient
+        input logic signed [19:0] coefficient
     );
-        logic signed [6:0]  weight;
-        logic signed [27:0] product;
-        weight  = {1'b0, fraction};
-        product = 28'(previous) * 28'(weight);
-        return 22'(product >>> 6) + coefficient;
+        logic signed [WIDTH-1:0] multiplicand;
+        logic signed [WIDTH-1:0] addend;
+        logic [WIDTH-1:0]        partial [6];
+        redundant_t              level_1a;
+        redundant_t              level_1b;
+        redundant_t              level_2;
+        redundant_t              level_3;
+        redundant_t              level_4;
+        logic [WIDTH-1:0]        total;
+
+        // Partial products
+        multiplicand = WIDTH'(previous);
+        addend       = WIDTH'(coefficient);
+        addend       = addend <<< 6;
+        for (int k = 0; k < 6; k++) begin
+            partial[k] = (multiplicand <<< k) & {WIDTH{fraction[k]}};
+        end
+
+        // Reduction, coefficient last
+        level_1a = carry_save(partial[0], partial[1], partial[2]);
+        level_1b = carry_save(partial[3], partial[4], partial[5]);
+        level_2  = carry_save(level_1a.sum, level_1a.carry, level_1b.sum);
+        level_3  = carry_save(level_2.sum, level_2.carry, level_1b.carry);
+        level_4  = carry_save(level_3.sum, level_3.carry, addend);
+
+        total = level_4.sum + level_4.carry;
+        return 22'(total >> 6);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -58,6 +109,22 @@ module farrow_lane (
     // Horner chain
     // ------------------------------------------------------------------------
 
+    // Each step takes FINE from its own copy, since one register driving all
+    // six steps of both lanes costs a buffer tree in the cycle. The copies
+    // lag by one cycle, which is never seen, because REF_DELAY is protected
+    // while the path is enabled and the path clears for 256 cycles after
+    // enable. keep stops synthesis from merging them.
+    logic [5:0] fraction_2;
+    logic [5:0] fraction_1;
+    logic [5:0] fraction_0;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+        fraction_2 <= fine_delay;
+        fraction_1 <= fine_delay;
+        fraction_0 <= fine_delay;
+    end
+
     // Bounds of the nodes give 21 bits for horner_2 and horner_1, 22 for horner_0.
     logic signed [20:0] horner_2;
     logic signed [20:0] horner_1;
@@ -67,14 +134,14 @@ module farrow_lane (
     logic signed [19:0] coefficient_0_delayed_twice;
 
     always_ff @(posedge clk) begin
-        horner_2                    <= 21'(horner_step(22'(coefficient_3), fine_delay, 22'(coefficient_2)));
+        horner_2                    <= 21'(horner_step(22'(coefficient_3), fraction_2, coefficient_2));
         coefficient_1_delayed       <= coefficient_1;
         coefficient_0_delayed       <= coefficient_0;
 
-        horner_1                    <= 21'(horner_step(22'(horner_2), fine_delay, 22'(coefficient_1_delayed)));
+        horner_1                    <= 21'(horner_step(22'(horner_2), fraction_1, coefficient_1_delayed));
         coefficient_0_delayed_twice <= coefficient_0_delayed;
 
-        horner_0                    <= horner_step(22'(horner_1), fine_delay, 22'(coefficient_0_delayed_twice));
+        horner_0                    <= horner_step(22'(horner_1), fraction_0, coefficient_0_delayed_twice);
     end
 
     // ------------------------------------------------------------------------
@@ -82,10 +149,35 @@ module farrow_lane (
     // ------------------------------------------------------------------------
 
     // 10923 / 65536 stands for 1/6, rounded by adding half of the last place.
-    logic signed [36:0] scaled_sum;
-    logic signed [20:0] scaled;
+    // The eight set bits of 10923 give eight shifted copies of horner_0,
+    // reduced in carry-save form together with the rounding constant.
+    logic signed [WIDTH-1:0] scaled_sum;
+    logic signed [20:0]      scaled;
 
-    assign scaled_sum = 37'(horner_0) * 37'sd10923 + 37'sd32768;
+    always_comb begin
+        logic signed [WIDTH-1:0] multiplicand;
+        logic [WIDTH-1:0]        rounding;
+        redundant_t              level_1a;
+        redundant_t              level_1b;
+        redundant_t              level_1c;
+        redundant_t              level_2a;
+        redundant_t              level_2b;
+        redundant_t              level_3;
+        redundant_t              level_4;
+
+        multiplicand = WIDTH'(horner_0);
+        rounding     = WIDTH'(32768);
+
+        level_1a = carry_save(multiplicand, multiplicand <<< 1, multiplicand <<< 3);
+        level_1b = carry_save(multiplicand <<< 5, multiplicand <<< 7, multiplicand <<< 9);
+        level_1c = carry_save(multiplicand <<< 11, multiplicand <<< 13, rounding);
+        level_2a = carry_save(level_1a.sum, level_1a.carry, level_1b.sum);
+        level_2b = carry_save(level_1b.carry, level_1c.sum, level_1c.carry);
+        level_3  = carry_save(level_2a.sum, level_2a.carry, level_2b.sum);
+        level_4  = carry_save(level_3.sum, level_3.carry, level_2b.carry);
+
+        scaled_sum = level_4.sum + level_4.carry;
+    end
 
     always_ff @(posedge clk) begin
         scaled <= 21'(scaled_sum >>> 16);
