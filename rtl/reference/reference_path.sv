@@ -35,8 +35,16 @@ module reference_path (
     logic [7:0]  coarse_delay_q;
     logic [5:0]  fine_delay_q;
 
+    // The reset pin feeds a register like every other port, so that the
+    // reset's fan-out starts at a flop inside the partition.
+    logic reset_n;
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        reset_n <= rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
             tx_valid_q <= 1'b0;
         end else begin
             tx_valid_q <= tx_valid;
@@ -67,7 +75,7 @@ module reference_path (
     assign stat_running = running;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || !enable_q) begin
+        if (!reset_n || !enable_q) begin
             clearing <= 1'b0;
             running  <= 1'b0;
         end else if (clearing) begin
@@ -245,7 +253,7 @@ module reference_path (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             ref_valid <= 1'b0;
         end else begin
             ref_valid <= active && emit_stage[9];

@@ -38,8 +38,16 @@ module canceller_slice (
     logic        receive_valid;
     logic [31:0] receive_data;
 
+    // The reset pin feeds a register like every other port, so that the
+    // reset's fan-out starts at a flop inside the partition.
+    logic reset_n;
+
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        reset_n <= rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
             enable          <= 1'b0;
             adapt           <= 1'b0;
             reference_valid <= 1'b0;
@@ -79,7 +87,7 @@ module canceller_slice (
     logic         running;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || !enable) begin
+        if (!reset_n || !enable) begin
             state         <= IDLE;
             clear_address <= '0;
         end else begin
@@ -105,7 +113,7 @@ module canceller_slice (
     assign running  = state == RUNNING && enable;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             stat_running <= 1'b0;
         end else begin
             stat_running <= running;
@@ -123,12 +131,12 @@ module canceller_slice (
     logic [5:0]  frame_index;
     logic        frame_adapt;
     logic [31:0] frame_receive;
-    logic [8:1]  frame_stage;
+    logic [6:1]  frame_stage;
 
     assign frame_start = running && receive_valid && receive_gap == 6'd36;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || !running) begin
+        if (!reset_n || !running) begin
             receive_gap <= 6'd36;
             frame_stage <= '0;
         end else begin
@@ -137,13 +145,13 @@ module canceller_slice (
             end else if (receive_gap != 6'd36) begin
                 receive_gap <= receive_gap + 6'd1;
             end
-            frame_stage <= {frame_stage[7:1], frame_start};
+            frame_stage <= {frame_stage[5:1], frame_start};
         end
     end
 
     // The index starts at 63 so that it reads 0 for the first frame.
     always_ff @(posedge clk) begin
-        if (!rst_n || clearing) begin
+        if (!reset_n || clearing) begin
             frame_index <= 6'h3F;
         end else if (frame_start) begin
             frame_index <= frame_index + 6'd1;
@@ -169,7 +177,7 @@ module canceller_slice (
 
     slice_mixer u_mixer (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .running      (running),
         .clear        (clearing),
         .sample_valid (running && reference_valid),
@@ -186,7 +194,7 @@ module canceller_slice (
         .mixed_load  (mixed_load),
         .mixed_i     (mixed_i),
         .mixed_q     (mixed_q),
-        .result_load (frame_stage[7]),
+        .result_load (frame_stage[5]),
         .decimated_i (decimated_i),
         .decimated_q (decimated_q)
     );
@@ -226,9 +234,9 @@ module canceller_slice (
     logic [63:0] update_write_data;
 
     // History: word n mod 64 holds x[n]
-    assign history_read_enable   = pass_history_read_enable || frame_stage[6];
-    assign history_read_address  = frame_stage[6] ? {~frame_index[5], frame_index[4:0]} : pass_history_read_address;
-    assign history_write_enable  = clearing || frame_stage[8];
+    assign history_read_enable   = pass_history_read_enable || frame_stage[4];
+    assign history_read_address  = frame_stage[4] ? {~frame_index[5], frame_index[4:0]} : pass_history_read_address;
+    assign history_write_enable  = clearing || frame_stage[6];
     assign history_write_address = clearing ? clear_address : frame_index;
     assign history_write_data    = clearing ? '0 : {{14{decimated_i[17]}}, decimated_i, {14{decimated_q[17]}}, decimated_q};
 
@@ -237,10 +245,11 @@ module canceller_slice (
     assign delayed_write_address = clearing ? clear_address : pass_delayed_write_address;
     assign delayed_write_data    = clearing ? '0 : pass_delayed_write_data;
 
-    // Taps: both copies take every write
+    // Taps: both copies take every write, and the update drives zeros while
+    // clearing so that no gate sits behind its accumulate.
     assign tap_write_enable  = clearing || update_write_enable;
     assign tap_write_address = clearing ? clear_address : update_write_address;
-    assign tap_write_data    = update_write_data & {64{!clearing}};
+    assign tap_write_data    = update_write_data;
 
     regfile_64x64 u_history (
         .clk           (clk),
@@ -291,9 +300,9 @@ module canceller_slice (
 
     slice_filter u_filter (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (reset_n),
         .running               (running),
-        .start                 (frame_stage[8]),
+        .start                 (frame_stage[6]),
         .frame_index           (frame_index),
         .frame_window          (frame_index[0]),
         .frame_receive         (frame_receive),
@@ -320,7 +329,7 @@ module canceller_slice (
     logic signed [15:0] error_q;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || !running) begin
+        if (!reset_n || !running) begin
             cancel_valid <= 1'b0;
             cancel_data  <= '0;
         end else begin
@@ -349,13 +358,13 @@ module canceller_slice (
 
     slice_power u_power (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .running      (running),
         .clear        (clearing),
         .epsilon      (epsilon),
-        .oldest_load  (frame_stage[7]),
+        .oldest_load  (frame_stage[5]),
         .history_data (history_read_data),
-        .start        (frame_stage[8]),
+        .start        (frame_stage[6]),
         .newest_i     (decimated_i),
         .newest_q     (decimated_q),
         .done         (power_done),
@@ -365,7 +374,7 @@ module canceller_slice (
 
     slice_step u_step (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .running      (running),
         .start        (power_done),
         .quotient     (quotient),
@@ -386,9 +395,10 @@ module canceller_slice (
 
     slice_update u_update (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_n),
         .running              (running),
-        .start                (frame_stage[4]),
+        .clear                (clearing),
+        .start                (frame_stage[1]),
         .frame_window         (frame_index[0]),
         .step_valid           (step_valid),
         .step_i               (step_i),
@@ -430,12 +440,12 @@ module canceller_slice (
         end else if (since_frame != 8'hFF) begin
             since_frame <= since_frame + 8'd1;
         end
-        if (frame_stage[4]) begin
+        if (frame_stage[1]) begin
             update_regular <= last_gap == 8'd36 && previous_gap == 8'd36;
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !running)
+    assert property (@(posedge clk) disable iff (!reset_n || !running)
         (update_write_enable && update_write_address == 6'd31 && update_regular)
             |-> residual_age[u_update.update_window] <= 8'd72);
 
@@ -450,7 +460,7 @@ module canceller_slice (
             delayed_writer[pass_delayed_write_address] <= u_filter.history_base;
             delayed_shadow[pass_delayed_write_address] <= {pass_delayed_write_data[49:32], pass_delayed_write_data[17:0]};
         end
-        if (frame_stage[4]) begin
+        if (frame_stage[1]) begin
             update_source <= frame_index - 6'd2;
         end
         if (delayed_read_enable) begin
@@ -458,17 +468,17 @@ module canceller_slice (
         end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !running)
+    assert property (@(posedge clk) disable iff (!reset_n || !running)
         delayed_read_enable |-> delayed_writer[delayed_read_address] == update_source);
 
-    assert property (@(posedge clk) disable iff (!rst_n || !running)
+    assert property (@(posedge clk) disable iff (!reset_n || !running)
         delayed_read_enable |=> {delayed_read_data[49:32], delayed_read_data[17:0]} == delayed_expected);
 
     // Tap bypass
-    assert property (@(posedge clk) disable iff (!rst_n || !running)
+    assert property (@(posedge clk) disable iff (!reset_n || !running)
         (u_filter.capture_valid && update_write_enable) |-> update_write_address == {1'b0, u_filter.capture_index});
 
-    assert property (@(posedge clk) disable iff (!rst_n || !running)
+    assert property (@(posedge clk) disable iff (!reset_n || !running)
         (u_filter.capture_valid && update_write_enable)
             |=> u_filter.tap_i == $past(update_write_data[63:46]) && u_filter.tap_q == $past(update_write_data[31:14]));
 

@@ -44,11 +44,16 @@ module slice_filter (
     logic       write_first;
     logic       write_last;
     logic [4:0] write_index;
+    logic       combine_valid;
+    logic       combine_first;
+    logic       combine_last;
     logic       product_valid;
     logic       product_first;
     logic       product_last;
+    logic       pair_valid;
+    logic       pair_first;
+    logic       pair_last;
     logic       accumulate_valid;
-    logic       accumulate_first;
     logic       accumulate_last;
 
     always_ff @(posedge clk) begin
@@ -57,7 +62,9 @@ module slice_filter (
             tap_index        <= '0;
             capture_valid    <= 1'b0;
             write_valid      <= 1'b0;
+            combine_valid    <= 1'b0;
             product_valid    <= 1'b0;
+            pair_valid       <= 1'b0;
             accumulate_valid <= 1'b0;
             residual_ready   <= 1'b0;
         end else begin
@@ -70,8 +77,10 @@ module slice_filter (
             end
             capture_valid    <= reading;
             write_valid      <= capture_valid;
-            product_valid    <= write_valid;
-            accumulate_valid <= product_valid;
+            combine_valid    <= write_valid;
+            product_valid    <= combine_valid;
+            pair_valid       <= product_valid;
+            accumulate_valid <= pair_valid;
             residual_ready   <= accumulate_valid && accumulate_last;
         end
     end
@@ -87,10 +96,13 @@ module slice_filter (
         write_first      <= capture_first;
         write_last       <= capture_last;
         write_index      <= capture_index;
-        product_first    <= write_first;
-        product_last     <= write_last;
-        accumulate_first <= product_first;
-        accumulate_last  <= product_last;
+        combine_first    <= write_first;
+        combine_last     <= write_last;
+        product_first    <= combine_first;
+        product_last     <= combine_last;
+        pair_first       <= product_first;
+        pair_last        <= product_last;
+        accumulate_last  <= pair_last;
     end
 
     // ------------------------------------------------------------------------
@@ -142,46 +154,57 @@ module slice_filter (
     logic signed [35:0] product_iq;
     logic signed [35:0] product_qi;
 
-    pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_ii (
+    three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_ii (
         .clk          (clk),
         .multiplicand (tap_i),
         .multiplier   (sample_i),
         .product      (product_ii)
     );
 
-    pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_qq (
+    three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_qq (
         .clk          (clk),
         .multiplicand (tap_q),
         .multiplier   (sample_q),
         .product      (product_qq)
     );
 
-    pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_iq (
+    three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_iq (
         .clk          (clk),
         .multiplicand (tap_i),
         .multiplier   (sample_q),
         .product      (product_iq)
     );
 
-    pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_qi (
+    three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_qi (
         .clk          (clk),
         .multiplicand (tap_q),
         .multiplier   (sample_i),
         .product      (product_qi)
     );
 
-    logic signed [41:0] sum_i;
-    logic signed [41:0] sum_q;
-    logic signed [41:0] base_i;
-    logic signed [41:0] base_q;
-
-    assign base_i = accumulate_first ? '0 : sum_i;
-    assign base_q = accumulate_first ? '0 : sum_q;
+    // Cross terms first, so that the accumulate adds one operand
+    logic signed [36:0] pair_i;
+    logic signed [36:0] pair_q;
 
     always_ff @(posedge clk) begin
-        if (accumulate_valid) begin
-            sum_i <= base_i + 42'(product_ii) - 42'(product_qq);
-            sum_q <= base_q + 42'(product_iq) + 42'(product_qi);
+        pair_i <= 37'(product_ii) - 37'(product_qq);
+        pair_q <= 37'(product_iq) + 37'(product_qi);
+    end
+
+    // The accumulator starts from d 2^16 + 2^16 - 1 and subtracts, so that
+    // its upper bits are d - (A >>> 16) with no subtract after the pass. It
+    // is preset one cycle ahead of the first term, which keeps the frame
+    // start off the adder.
+    logic signed [41:0] sum_i;
+    logic signed [41:0] sum_q;
+
+    always_ff @(posedge clk) begin
+        if (pair_valid && pair_first) begin
+            sum_i <= {{10{frame_receive[31]}}, frame_receive[31:16], 16'hFFFF};
+            sum_q <= {{10{frame_receive[15]}}, frame_receive[15:0], 16'hFFFF};
+        end else if (accumulate_valid) begin
+            sum_i <= sum_i - 42'(pair_i);
+            sum_q <= sum_q - 42'(pair_q);
         end
     end
 
@@ -189,33 +212,13 @@ module slice_filter (
     // Residual
     // ------------------------------------------------------------------------
 
-    logic signed [15:0] receive_i;
-    logic signed [15:0] receive_q;
-    logic signed [26:0] difference_i;
-    logic signed [26:0] difference_q;
-
-    // The receive sample is taken at the first accumulate, because the next
-    // frame may replace the frame registers before this residual is formed.
-    always_ff @(posedge clk) begin
-        if (accumulate_valid && accumulate_first) begin
-            receive_i <= frame_receive[31:16];
-            receive_q <= frame_receive[15:0];
-        end
-    end
-
-    assign difference_i = 27'(receive_i) - 27'($signed(sum_i[41:16]));
-    assign difference_q = 27'(receive_q) - 27'($signed(sum_q[41:16]));
-
-    function automatic logic [15:0] saturate_16(input logic signed [26:0] value);
-        if (value > 27'sd32767) begin
-            return 16'h7FFF;
-        end
-        if (value < -27'sd32768) begin
-            return 16'h8000;
+    function automatic logic [15:0] saturate_16(input logic signed [25:0] value);
+        if (value[25:15] != {11{value[25]}}) begin
+            return value[25] ? 16'h8000 : 16'h7FFF;
         end
         return value[15:0];
     endfunction
 
-    assign residual = {saturate_16(difference_i), saturate_16(difference_q)};
+    assign residual = {saturate_16(sum_i[41:16]), saturate_16(sum_q[41:16])};
 
 endmodule

@@ -19,35 +19,48 @@ module slice_mixer (
     // Phase accumulator and table addresses
     // ------------------------------------------------------------------------
 
-    logic [31:0] phase;
+    // The phase register holds the phase of the next sample, so its sine and
+    // cosine are looked up ahead of the sample. The upper half of the phase
+    // takes the carry of the lower half one cycle later. The sine and cosine
+    // of a sample are ready four cycles after the previous sample, well
+    // inside the nine-cycle spacing of reference samples.
+    logic [15:0] phase_low;
+    logic [15:0] phase_high;
+    logic        phase_carry;
+    logic        high_update;
     logic [1:0]  quadrant;
     logic [7:0]  offset;
 
-    assign quadrant = phase[31:30];
-    assign offset   = phase[29:22];
+    assign quadrant = phase_high[15:14];
+    assign offset   = phase_high[13:6];
 
     always_ff @(posedge clk) begin
         if (clear) begin
-            phase <= '0;
-        end else if (sample_valid) begin
-            phase <= phase + nco_step;
+            phase_low   <= '0;
+            phase_high  <= '0;
+            phase_carry <= 1'b0;
+            high_update <= 1'b0;
+        end else begin
+            high_update <= sample_valid;
+            if (sample_valid) begin
+                {phase_carry, phase_low} <= 17'(phase_low) + 17'(nco_step[15:0]);
+            end
+            if (high_update) begin
+                phase_high <= phase_high + nco_step[31:16] + 16'(phase_carry);
+            end
         end
     end
 
-    logic [8:0]         sine_address;
-    logic [8:0]         cosine_address;
-    logic               sine_negative;
-    logic               cosine_negative;
-    logic signed [15:0] address_i;
-    logic signed [15:0] address_q;
+    logic [8:0] sine_address;
+    logic [8:0] cosine_address;
+    logic       sine_negative;
+    logic       cosine_negative;
 
     always_ff @(posedge clk) begin
         sine_address    <= quadrant[0] ? 9'd256 - 9'(offset) : 9'(offset);
         cosine_address  <= quadrant[0] ? 9'(offset) : 9'd256 - 9'(offset);
         sine_negative   <= quadrant[1];
         cosine_negative <= quadrant[1] ^ quadrant[0];
-        address_i       <= sample_data[31:16];
-        address_q       <= sample_data[15:0];
     end
 
     // ------------------------------------------------------------------------
@@ -58,8 +71,8 @@ module slice_mixer (
     logic [14:0]        cosine_magnitude;
     logic signed [15:0] sine;
     logic signed [15:0] cosine;
-    logic signed [15:0] lookup_i;
-    logic signed [15:0] lookup_q;
+    logic signed [15:0] sample_i;
+    logic signed [15:0] sample_q;
 
     sine_table u_sine_table (
         .address (sine_address),
@@ -72,11 +85,12 @@ module slice_mixer (
     );
 
     always_ff @(posedge clk) begin
-        sine     <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
-        cosine   <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
-        lookup_i <= address_i;
-        lookup_q <= address_q;
+        sine   <= sine_negative ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
+        cosine <= cosine_negative ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
     end
+
+    assign sample_i = sample_data[31:16];
+    assign sample_q = sample_data[15:0];
 
     // ------------------------------------------------------------------------
     // Products
@@ -89,28 +103,28 @@ module slice_mixer (
 
     pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_ic (
         .clk          (clk),
-        .multiplicand (lookup_i),
+        .multiplicand (sample_i),
         .multiplier   (cosine),
         .product      (product_ic)
     );
 
     pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_qs (
         .clk          (clk),
-        .multiplicand (lookup_q),
+        .multiplicand (sample_q),
         .multiplier   (sine),
         .product      (product_qs)
     );
 
     pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_qc (
         .clk          (clk),
-        .multiplicand (lookup_q),
+        .multiplicand (sample_q),
         .multiplier   (cosine),
         .product      (product_qc)
     );
 
     pipelined_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .LOW_WIDTH(8)) u_multiplier_is (
         .clk          (clk),
-        .multiplicand (lookup_i),
+        .multiplicand (sample_i),
         .multiplier   (sine),
         .product      (product_is)
     );
@@ -144,15 +158,15 @@ module slice_mixer (
     // Valid pipeline
     // ------------------------------------------------------------------------
 
-    logic [3:0] stage_valid;
+    logic [1:0] stage_valid;
 
-    assign mixed_load = stage_valid[3];
+    assign mixed_load = stage_valid[1];
 
     always_ff @(posedge clk) begin
         if (!rst_n || !running) begin
             stage_valid <= '0;
         end else begin
-            stage_valid <= {stage_valid[2:0], sample_valid};
+            stage_valid <= {stage_valid[0], sample_valid};
         end
     end
 

@@ -24,7 +24,7 @@ module slice_power (
     // Sequence
     // ------------------------------------------------------------------------
 
-    logic [8:0] step;
+    logic [9:0] step;
     logic       dividing;
     logic [4:0] division_count;
 
@@ -35,9 +35,9 @@ module slice_power (
             division_count <= '0;
             done           <= 1'b0;
         end else begin
-            step           <= {step[7:0], start};
+            step           <= {step[8:0], start};
             done           <= dividing && division_count == 5'd16;
-            if (step[8]) begin
+            if (step[9]) begin
                 dividing       <= 1'b1;
                 division_count <= '0;
             end else if (dividing) begin
@@ -75,7 +75,7 @@ module slice_power (
         end
     end
 
-    pipelined_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .LOW_WIDTH(9)) u_square (
+    three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_square (
         .clk          (clk),
         .multiplicand (operand),
         .multiplier   (operand),
@@ -93,9 +93,9 @@ module slice_power (
     always_ff @(posedge clk) begin
         if (clear) begin
             power <= '0;
-        end else if (step[2] || step[3]) begin
+        end else if (step[3] || step[4]) begin
             power <= power + 42'(unsigned'(square));
-        end else if (step[4] || step[5]) begin
+        end else if (step[5] || step[6]) begin
             power <= power - 42'(unsigned'(square));
         end
     end
@@ -127,13 +127,13 @@ module slice_power (
 
     // A zero denominator is replaced by 1.
     always_ff @(posedge clk) begin
-        if (step[6]) begin
+        if (step[7]) begin
             denominator <= denominator_sum == '0 ? 42'd1 : denominator_sum;
         end
-        if (step[7]) begin
+        if (step[8]) begin
             leading_zeros <= leading_zeros_count;
         end
-        if (step[8]) begin
+        if (step[9]) begin
             exponent <= 6'd41 - leading_zeros;
         end
     end
@@ -151,7 +151,7 @@ module slice_power (
     assign trial = {remainder, 1'b0};
 
     always_ff @(posedge clk) begin
-        if (step[8]) begin
+        if (step[9]) begin
             divisor   <= normalized[41:26];
             remainder <= 16'h4000;
             quotient  <= '0;

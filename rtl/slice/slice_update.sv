@@ -6,6 +6,7 @@ module slice_update (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               running,
+    input  logic               clear,
     input  logic               start,
     input  logic               frame_window,
     input  logic [1:0]         step_valid,
@@ -31,10 +32,12 @@ module slice_update (
     logic       update_window;
     logic       fetch_valid;
     logic       multiply_valid;
+    logic       combine_valid;
     logic       product_valid;
     logic       increment_valid;
     logic [4:0] fetch_index;
     logic [4:0] multiply_index;
+    logic [4:0] combine_index;
     logic [4:0] product_index;
     logic [4:0] increment_index;
 
@@ -44,6 +47,7 @@ module slice_update (
             read_index       <= '0;
             fetch_valid      <= 1'b0;
             multiply_valid   <= 1'b0;
+            combine_valid    <= 1'b0;
             product_valid    <= 1'b0;
             increment_valid  <= 1'b0;
             tap_write_enable <= 1'b0;
@@ -57,7 +61,8 @@ module slice_update (
             end
             fetch_valid      <= reading;
             multiply_valid   <= fetch_valid;
-            product_valid    <= multiply_valid;
+            combine_valid    <= multiply_valid;
+            product_valid    <= combine_valid;
             increment_valid  <= product_valid;
             tap_write_enable <= increment_valid;
         end
@@ -69,7 +74,8 @@ module slice_update (
         end
         fetch_index       <= read_index;
         multiply_index    <= fetch_index;
-        product_index     <= multiply_index;
+        combine_index     <= multiply_index;
+        product_index     <= combine_index;
         increment_index   <= product_index;
         tap_write_address <= {1'b0, increment_index};
     end
@@ -104,28 +110,28 @@ module slice_update (
     logic signed [41:0] product_qi;
     logic signed [41:0] product_iq;
 
-    pipelined_multiplier #(.A_WIDTH(24), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_ii (
+    three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_ii (
         .clk          (clk),
         .multiplicand (gain_i),
         .multiplier   (delayed_i),
         .product      (product_ii)
     );
 
-    pipelined_multiplier #(.A_WIDTH(24), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_qq (
+    three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_qq (
         .clk          (clk),
         .multiplicand (gain_q),
         .multiplier   (delayed_q),
         .product      (product_qq)
     );
 
-    pipelined_multiplier #(.A_WIDTH(24), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_qi (
+    three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_qi (
         .clk          (clk),
         .multiplicand (gain_q),
         .multiplier   (delayed_i),
         .product      (product_qi)
     );
 
-    pipelined_multiplier #(.A_WIDTH(24), .B_WIDTH(18), .LOW_WIDTH(9)) u_multiplier_iq (
+    three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_iq (
         .clk          (clk),
         .multiplicand (gain_i),
         .multiplier   (delayed_q),
@@ -148,27 +154,57 @@ module slice_update (
     end
 
     // ------------------------------------------------------------------------
+    // Increment limit
+    // ------------------------------------------------------------------------
+
+    // An increment of magnitude 2^32 or more saturates whatever the tap is,
+    // so the accumulate adds only 33 bits. Overflow has the sign of the
+    // increment, which fixes the limit value from the register alone.
+    localparam logic [31:0] TAP_MAX = 32'h7FFFFFFF;
+    localparam logic [31:0] TAP_MIN = 32'h80000000;
+
+    logic large_i;
+    logic large_q;
+    logic negative_i;
+    logic negative_q;
+
+    assign large_i    = increment_i[34:32] != {3{increment_i[34]}};
+    assign large_q    = increment_q[34:32] != {3{increment_q[34]}};
+    assign negative_i = increment_i[34];
+    assign negative_q = increment_q[34];
+
+    // ------------------------------------------------------------------------
     // Tap accumulate
     // ------------------------------------------------------------------------
 
     // This add runs from the read port of the tap copy to the write ports of
     // both tap memories in one cycle, with the filter's bypass behind it.
-    logic signed [35:0] tap_sum_i;
-    logic signed [35:0] tap_sum_q;
+    // Clearing forces the limit path to zero, which keeps the clear off the
+    // sum.
+    logic [31:0] limit_i;
+    logic [31:0] limit_q;
+    logic [31:0] accumulated_i;
+    logic [31:0] accumulated_q;
 
-    assign tap_sum_i = 36'($signed(tap_read_data[63:32])) + 36'(increment_i);
-    assign tap_sum_q = 36'($signed(tap_read_data[31:0])) + 36'(increment_q);
+    assign limit_i = clear ? '0 : negative_i ? TAP_MIN : TAP_MAX;
+    assign limit_q = clear ? '0 : negative_q ? TAP_MIN : TAP_MAX;
 
-    function automatic logic [31:0] saturate_32(input logic signed [35:0] value);
-        if (value > 36'sh07FFFFFFF) begin
-            return 32'h7FFFFFFF;
-        end
-        if (value < -36'sh080000000) begin
-            return 32'h80000000;
-        end
-        return value[31:0];
-    endfunction
+    tap_accumulator u_accumulator_i (
+        .tap         (tap_read_data[63:32]),
+        .increment   (increment_i[32:0]),
+        .force_limit (clear || large_i),
+        .limit       (limit_i),
+        .result      (accumulated_i)
+    );
 
-    assign tap_write_data = {saturate_32(tap_sum_i), saturate_32(tap_sum_q)};
+    tap_accumulator u_accumulator_q (
+        .tap         (tap_read_data[31:0]),
+        .increment   (increment_q[32:0]),
+        .force_limit (clear || large_q),
+        .limit       (limit_q),
+        .result      (accumulated_q)
+    );
+
+    assign tap_write_data = {accumulated_i, accumulated_q};
 
 endmodule
