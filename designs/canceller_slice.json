@@ -43,7 +43,8 @@
       "+test=monitor",
       "+test=registers",
       "+test=config",
-      "+test=delay"
+      "+test=delay",
+      "+test=window_count"
     ]
   },
   "spec": "doc/interface.rst",

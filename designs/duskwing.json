@@ -45,14 +45,17 @@
       "+test=monitor",
       "+test=registers",
       "+test=config",
-      "+test=delay"
+      "+test=delay",
+      "+test=window_count"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/duskwing_model.py",
   "macros": [
     "fakeregfile_64x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "reference_path",
+    "canceller_slice"
   ],
   "platform": "asap7",
   "flow": {

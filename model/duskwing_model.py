@@ -552,7 +552,7 @@ class Duskwing:
         self.outputs = [[] for _ in range(4)]
         self.monitor_history = [[(-1, 0, 0)] for _ in range(4)]
         self.trace = {"tx": [], "ref": [[] for _ in range(4)], "rx": [[] for _ in range(4)],
-                      "frames": [[] for _ in range(4)]}
+                      "frames": [[] for _ in range(4)], "phases": [set() for _ in range(4)]}
         self.running = {"reference": [], "slices": [[] for _ in range(4)]}
         reference_since = None
         slice_since = [None] * 4
@@ -606,6 +606,9 @@ class Duskwing:
                 for k in range(4):
                     self.trace["ref"][k].append(time)
                     if slices[k] is not None:
+                        if payload != (0, 0):
+                            phase = (slices[k].count * slices[k].nco_step) & MASK32
+                            self.trace["phases"][k].add(phase >> 22)
                         slices[k].reference(payload)
             elif kind == "rx":
                 link, cycle, word = payload

@@ -62,6 +62,59 @@ def full_scale_word():
     return source
 
 
+def carry_word(nco_step):
+    """Reference words that put the mixer sums on a multiple of 2^15 or one below it.
+
+    A wrong low bit in any mixer product then moves the mixed sample. With
+    COARSE and FINE at 0, transmit sample n reaches the slices as their sample
+    n + 1. Both sums at 0 would force a zero word, so one is left free then.
+    """
+    modulus = 1 << 15
+    top = modulus - 1
+    state = {"index": 0}
+
+    def signed(value):
+        value %= modulus
+        return value - modulus if value >= modulus // 2 else value
+
+    def inverse(value):
+        return pow(value, -1, modulus) if value % 2 else None
+
+    def source(rng, cycle):
+        n = state["index"]
+        state["index"] += 1
+        index = (((n + 1) * nco_step) & dm.MASK32) >> 22
+        s = dm.sine(index)
+        c = dm.cosine(index)
+        r_i = rng.randrange(-modulus // 2, modulus // 2)
+        r_q = rng.randrange(-modulus // 2, modulus // 2)
+        kind = n % 5
+        both = inverse(c * c + s * s)
+        prefer_i = (n // 5) % 2 == 0 or inverse(s) is None
+
+        # I = c r_i + s r_q and Q = c r_q - s r_i, both set
+        if kind < 3 and both is not None:
+            t_i, t_q = ((top, top), (0, top), (top, 0))[kind]
+            r_i = signed(both * (c * t_i - s * t_q))
+            r_q = signed(both * (s * t_i + c * t_q))
+
+        # I at 0
+        elif kind % 2 == 0:
+            if prefer_i and inverse(c) is not None:
+                r_i = signed(-inverse(c) * s * r_q)
+            elif inverse(s) is not None:
+                r_q = signed(-inverse(s) * c * r_i)
+
+        # Q at 0
+        else:
+            if prefer_i and inverse(c) is not None:
+                r_q = signed(inverse(c) * s * r_i)
+            elif inverse(s) is not None:
+                r_i = signed(inverse(s) * c * r_q)
+        return dm.pack((r_i, r_q))
+    return source
+
+
 def random_word():
     return lambda rng, cycle: rng.getrandbits(32)
 
@@ -94,6 +147,7 @@ class Case:
         self.monitor_requests = []
         self.residual = None
         self.workload = False
+        self.checks = []
         self.resets.append(("core", 0, RELEASE_CYCLE))
         self.resets.append(("axi", 0, RELEASE_CYCLE))
 
@@ -296,6 +350,8 @@ def residual_limit(case, link):
 
 def write_case(case, root):
     model, outputs, words = simulate(case)
+    for check in case.checks:
+        check(case, model)
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
 
@@ -382,9 +438,24 @@ def write_case(case, root):
 
 SUBBAND_STEPS       = (0x20000000, 0xE0000000, 0x10000000, 0xF0000000)
 
+# An odd number of table steps plus a fraction below 2^12 visits all 1024
+# phase indices in the first 1024 reference samples. The subband steps above
+# visit only eight or sixteen.
+SWEEP_STEPS         = (0x2B400B5D, 0xD4C00E39, 0x134009A7, 0x97400F1B)
+PHASE_INDICES       = 1024
+CARRY_FRAMES        = 300
 
-def standard_slices(mu=16384, epsilon=4096):
-    return {k: (SUBBAND_STEPS[k], mu, epsilon) for k in range(4)}
+
+def standard_slices(mu=16384, epsilon=4096, steps=SUBBAND_STEPS):
+    return {k: (steps[k], mu, epsilon) for k in range(4)}
+
+
+def check_phase_sweep(case, model):
+    for link in range(4):
+        seen = len(model.trace["phases"][link])
+        if seen != PHASE_INDICES:
+            raise dm.ScheduleError("%s: slice %d mixed nonzero samples at %d of %d phase indices"
+                                   % (case.name, link, seen, PHASE_INDICES))
 
 
 def case_workload():
@@ -412,7 +483,9 @@ def case_workload():
 
 def case_core_reset():
     case = Case("core_reset", 202, "core reset alone in mid-traffic, AXI throughout")
-    cycle = case.configure(FIRST_OP_CYCLE, coarse=3, fine=40, slices=standard_slices(),
+    case.checks.append(check_phase_sweep)
+    cycle = case.configure(FIRST_OP_CYCLE, coarse=3, fine=40,
+                           slices=standard_slices(steps=SWEEP_STEPS),
                            windows={0: 16, 1: 16, 2: 3, 3: 5})
     reference_ready, slices_ready = case.enable(cycle)
     for link in range(4):
@@ -504,7 +577,8 @@ def case_axi_reset():
 
 def case_both_resets():
     case = Case("both_resets", 404, "both resets together in mid-traffic")
-    cycle = case.configure(FIRST_OP_CYCLE, coarse=2, fine=11, slices=standard_slices(),
+    cycle = case.configure(FIRST_OP_CYCLE, coarse=2, fine=11,
+                           slices=standard_slices(steps=SWEEP_STEPS),
                            windows={k: 6 for k in range(4)})
     reference_ready, slices_ready = case.enable(cycle)
     for link in range(4):
@@ -523,7 +597,8 @@ def case_both_resets():
         cycle = case.read(cycle, dm.address_mon_lo(k))
         cycle = case.read(cycle, dm.address_mon_hi(k))
 
-    cycle = case.configure(cycle, coarse=6, fine=33, slices=standard_slices(mu=20000),
+    cycle = case.configure(cycle, coarse=6, fine=33,
+                           slices=standard_slices(mu=20000, steps=SWEEP_STEPS),
                            windows={k: 8 for k in range(4)})
     reference_ready, slices_ready = case.enable(cycle)
     stop = reference_ready + 200 * dm.RX_SPACING
@@ -535,7 +610,7 @@ def case_both_resets():
 
 
 def case_full_scale():
-    case = Case("full_scale", 505, "full scale, FINE 32, NCO phases near 45 degrees")
+    case = Case("full_scale", 505, "full scale, FINE 32, NCO phases near 45 degrees, mixer carries")
     steps = {0: (0x20000000, 65535, 1), 1: (0x20000000 + (3 << 22), 32768, 64),
              2: (0x60000000 - (1 << 22), 40000, 2), 3: (0xA0000000 + (1 << 21), 65535, 1)}
     cycle = case.configure(FIRST_OP_CYCLE, coarse=2, fine=32, slices=steps,
@@ -561,6 +636,17 @@ def case_full_scale():
         (rng.choice((-32768, 32767)), rng.choice((-32768, 32767)))))
     for link in range(4):
         case.monitor_read(link, quiet_stop - 30 * dm.RX_SPACING)
+
+    # One sweeping step on every slice, and reference words on the carry
+    # boundary of the mixer sums
+    off = quiet_stop + 10
+    case.write(off, dm.ADDRESS_CONTROL, 0)
+    cycle = case.configure(off + 60, coarse=0, fine=0,
+                           slices={k: (SWEEP_STEPS[0], 16384, 4096) for k in range(4)})
+    reference_ready, slices_ready = case.enable(cycle)
+    stop = reference_ready + CARRY_FRAMES * dm.RX_SPACING
+    case.tx(reference_ready, stop, carry_word(SWEEP_STEPS[0]))
+    case.rx_all(slices_ready, stop)
     return case
 
 
@@ -598,6 +684,78 @@ def case_monitor():
         case.monitor_read(link, start + 200 * dm.RX_SPACING, gap=5 * dm.RX_SPACING)
     case.monitor_read(0, start + 260 * dm.RX_SPACING, gap=9 * dm.RX_SPACING)
     return case
+
+
+# Cumulative window counts at which each monitor is stopped and read. Every
+# bit of WINDOWS up to bit 13 is read as 1 in one stop and as 0 in another.
+WINDOW_TARGETS      = (0x0AAA, 0x1555, 0x1FFF, 0x2100)
+WINDOW_BITS         = 0x3FFF
+WINDOW_STAGGER      = 240
+
+
+def case_window_count():
+    case = Case("window_count", 1111, "one-sample monitor windows past 8192, reference off")
+    case.checks.append(check_window_count)
+    cycle = case.configure(FIRST_OP_CYCLE, slices=standard_slices())
+    _, slices_ready = case.enable(cycle, reference=False, adapt=0)
+
+    # With W = 1 every cancelled sample closes a window, so the count is the
+    # number of outputs between a link's own MON_WINDOW writes.
+    first_output = [case.rx_grid(link, slices_ready) + dm.RX2OUT for link in range(4)]
+
+    def zone_end(write_cycle):
+        return write_cycle + dm.AXI_EFFECT_MAX + dm.MONITOR_LAG
+
+    def stop_cycle(link, since, needed):
+        first = first_output[link]
+        n = max(0, -(-(since + 1 - first) // dm.RX_SPACING))
+        last = first + (n + needed - 1) * dm.RX_SPACING
+        return last + 3
+
+    base = slices_ready + 200
+    since = [0] * 4
+    stops = []
+    for link in range(4):
+        start = case.write(base + WINDOW_STAGGER * link, dm.address_mon_window(link), 1) - OP_SPACING
+        since[link] = zone_end(start)
+        stops.append((stop_cycle(link, since[link], WINDOW_TARGETS[0]), link, 0))
+
+    # Stop, read LO and HI, restart, in time order over the links
+    last_op = base + WINDOW_STAGGER * 3
+    while stops:
+        stops.sort()
+        cycle, link, round_index = stops.pop(0)
+        if cycle < last_op + OP_SPACING:
+            raise dm.ScheduleError("window_count: stop of link %d at %d overlaps the transfer at %d"
+                                   % (link, cycle, last_op))
+        stop = case.write(cycle, dm.address_mon_window(link), 0) - OP_SPACING
+        after = case.read(stop + OP_SPACING, dm.address_mon_lo(link))
+        after = case.read(after, dm.address_mon_hi(link))
+        last_op = after - OP_SPACING
+        if round_index + 1 < len(WINDOW_TARGETS):
+            restart = case.write(after, dm.address_mon_window(link), 1) - OP_SPACING
+            since[link] = zone_end(restart)
+            needed = WINDOW_TARGETS[round_index + 1] - WINDOW_TARGETS[round_index]
+            stops.append((stop_cycle(link, since[link], needed), link, round_index + 1))
+            last_op = restart
+
+    case.rx_all(slices_ready, last_op + 200, source=random_word())
+    return case
+
+
+def check_window_count(case, model):
+    for link in range(4):
+        reads = [op.rdata >> 16 for op in case.operations
+                 if op.kind == "read" and op.address == dm.address_mon_hi(link) and op.rmask]
+        if sorted(reads) != list(WINDOW_TARGETS):
+            raise dm.ScheduleError("window_count: link %d read WINDOWS %s, expected %s"
+                                   % (link, reads, list(WINDOW_TARGETS)))
+        ones = zeros = 0
+        for value in reads:
+            ones |= value
+            zeros |= ~value
+        if ones & WINDOW_BITS != WINDOW_BITS or zeros & WINDOW_BITS != WINDOW_BITS:
+            raise dm.ScheduleError("window_count: link %d leaves WINDOWS bits unexercised" % link)
 
 
 def case_registers():
@@ -759,20 +917,23 @@ def adapt_slot(case, link, frame):
 
 def case_delay():
     case = Case("delay", 909, "COARSE 255 and 128, receive before the reference is valid")
-    cycle = case.configure(FIRST_OP_CYCLE, coarse=255, fine=63, slices=standard_slices(),
+    case.checks.append(check_phase_sweep)
+    cycle = case.configure(FIRST_OP_CYCLE, coarse=255, fine=63,
+                           slices=standard_slices(steps=SWEEP_STEPS),
                            windows={k: 20 for k in range(4)})
     reference_ready, slices_ready = case.enable(cycle)
     for link in range(4):
         case.channel(link, 0, leakage_taps(case.rng))
 
-    stop = reference_ready + 260 * dm.RX_SPACING
+    stop = reference_ready + 330 * dm.RX_SPACING
     case.tx(reference_ready, stop, gaussian_word(6000))
     case.rx_all(slices_ready, stop)
     case.read(reference_ready + 30 * dm.RX_SPACING, dm.ADDRESS_STATUS)
 
     off = stop + 10
     case.write(off, dm.ADDRESS_CONTROL, 0)
-    cycle = case.configure(off + 60, coarse=128, fine=1, slices=standard_slices(mu=24000))
+    cycle = case.configure(off + 60, coarse=128, fine=1,
+                           slices=standard_slices(mu=24000, steps=SWEEP_STEPS))
     reference_ready, slices_ready = case.enable(cycle)
     stop = reference_ready + 200 * dm.RX_SPACING
     case.tx(reference_ready, stop, gaussian_word(6000))
@@ -836,7 +997,8 @@ def case_reset_sweep():
         length = dm.RESET_MIN_CORE + case.rng.randrange(3)
         case.core_reset(cycle, length)
         cycle += length + 40
-    cycle = case.configure(cycle + 40, coarse=7, fine=60, slices=standard_slices(),
+    cycle = case.configure(cycle + 40, coarse=7, fine=60,
+                           slices=standard_slices(steps=SWEEP_STEPS),
                            windows={k: 4 for k in range(4)})
     reference_ready, slices_ready = case.enable(cycle)
     stop = reference_ready + 120 * dm.RX_SPACING
@@ -848,7 +1010,7 @@ def case_reset_sweep():
 
 
 CASES = (case_workload, case_core_reset, case_axi_reset, case_both_resets, case_full_scale,
-         case_monitor, case_registers, case_config, case_delay, case_reset_sweep)
+         case_monitor, case_registers, case_config, case_delay, case_reset_sweep, case_window_count)
 
 # ------------------------------------------------------------------------------
 # Main

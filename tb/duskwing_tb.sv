@@ -13,7 +13,7 @@ module duskwing_tb;
     localparam int INFO_WORDS       = 20;
     localparam int STIMULUS_DEPTH   = 65536;
     localparam int OPERATION_DEPTH  = 2048;
-    localparam int EXPECTED_DEPTH   = 32768;
+    localparam int EXPECTED_DEPTH   = 65536;
     localparam int AXI_TIMEOUT      = 400;
     localparam int ERROR_PRINTS     = 6;
 
@@ -74,6 +74,12 @@ module duskwing_tb;
         residual_stop    = info[17];
         if (^info[0] === 1'bx || end_cycle == 0) begin
             $display("ERROR case %s could not be read from %s", test_name, folder);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        if (stimulus_count > STIMULUS_DEPTH || operation_count > OPERATION_DEPTH ||
+            expected_base[3] + expected_count[3] > EXPECTED_DEPTH) begin
+            $display("ERROR case %s is larger than the bench's tables", test_name);
             $display("BENCH FAIL");
             $finish;
         end
