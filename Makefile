@@ -48,7 +48,8 @@ endef
 check_level = $(if $($*_TOP),,$(error no settings for level $*: flow/$*.mk or flow/top/top.mk))
 
 .SECONDARY:
-.PHONY: FORCE place
+.DELETE_ON_ERROR:
+.PHONY: FORCE place ci $(addprefix global-,$(PARTITIONS)) $(addprefix check-floorplan-,$(PARTITIONS))
 
 # =============================================================================
 # Synthesis
@@ -56,11 +57,11 @@ check_level = $(if $($*_TOP),,$(error no settings for level $*: flow/$*.mk or fl
 
 $(BUILD_ROOT)/%/stamps/synth.sha: FORCE
 	$(check_level)
-	$(call stamp,$($*_RTL) flow/synth.tcl,$($*_TOP) $($*_MACROS) $(CLOCK_PERIOD_PS))
+	$(call stamp,$($*_RTL) flow/synth.tcl,$($*_TOP) $($*_MACROS) $($*_ABC_TARGET))
 
 $(BUILD_ROOT)/%/1_synth.v: $(BUILD_ROOT)/%/stamps/synth.sha
 	$(call run,1_synth,$(level_environment) RTL="$($*_RTL)" \
-	  CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) yosys -c flow/synth.tcl)
+	  ABC_TARGET_PS=$($*_ABC_TARGET) yosys -c flow/synth.tcl)
 
 # =============================================================================
 # Floorplan, scan replacement, power grid
@@ -82,20 +83,34 @@ $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/stamps/floorplan.sha
 	  openroad -no_splash -no_init -exit flow/pdn.tcl)
 
 # =============================================================================
-# Placement with scan stitching
+# Global placement, scan stitching, constraint checks
 # =============================================================================
 
-$(BUILD_ROOT)/%/stamps/place.sha: $(BUILD_ROOT)/%/2_floorplan.odb FORCE
+$(BUILD_ROOT)/%/stamps/global.sha: $(BUILD_ROOT)/%/2_floorplan.odb FORCE
 	$(check_level)
-	$(call stamp,$< flow/place_global.tcl flow/scan.py flow/place_detail.tcl \
-	  $(FLOW_SCRIPTS) constraints/$*.func.sdc,$($*_PLACE_DENSITY))
+	$(call stamp,$< flow/place_global.tcl flow/scan.py flow/check_constraints.tcl \
+	  $(FLOW_SCRIPTS) $(wildcard constraints/$*.*.sdc),$($*_PLACE_DENSITY))
 
-$(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/stamps/place.sha
+$(BUILD_ROOT)/%/3_2_stitch.odb: $(BUILD_ROOT)/%/stamps/global.sha
 	$(call run,3_1_global,$(level_environment) PLACE_DENSITY=$($*_PLACE_DENSITY) \
 	  openroad -no_splash -no_init -exit flow/place_global.tcl)
 	$(call run,3_2_stitch,$(level_environment) \
 	  openroad -python -no_splash -exit flow/scan.py stitch)
-	$(call run,3_3_detail,$(level_environment) \
+	$(call run,3_3_check_func,$(level_environment) MODE=func \
+	  openroad -no_splash -no_init -exit flow/check_constraints.tcl)
+	$(call run,3_4_check_shift,$(level_environment) MODE=shift \
+	  openroad -no_splash -no_init -exit flow/check_constraints.tcl)
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
+
+$(BUILD_ROOT)/%/stamps/detail.sha: $(BUILD_ROOT)/%/3_2_stitch.odb FORCE
+	$(check_level)
+	$(call stamp,$< flow/place_detail.tcl $(FLOW_SCRIPTS) constraints/$*.func.sdc,)
+
+$(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/stamps/detail.sha
+	$(call run,3_5_detail,$(level_environment) \
 	  openroad -no_splash -no_init -exit flow/place_detail.tcl)
 
 # =============================================================================
@@ -108,11 +123,24 @@ $(BUILD_ROOT)/%/stamps/report.sha: $(BUILD_ROOT)/%/3_place.odb FORCE
 	  $(wildcard constraints/$*.*.sdc),)
 
 $(BUILD_ROOT)/%/reports/3_place.func.timing.txt: $(BUILD_ROOT)/%/stamps/report.sha
-	$(call run,3_4_report_func,$(level_environment) MODE=func \
+	$(call run,3_6_report_func,$(level_environment) MODE=func \
 	  openroad -no_splash -no_init -exit flow/report.tcl)
-	$(call run,3_5_report_shift,$(level_environment) MODE=shift \
+	$(call run,3_7_report_shift,$(level_environment) MODE=shift \
 	  openroad -no_splash -no_init -exit flow/report.tcl)
-	$(call run,3_6_picture,$(level_environment) $(PYTHON_EXE) flow/picture.py)
+	$(call run,3_8_picture,$(level_environment) $(PYTHON_EXE) flow/picture.py)
+
+# =============================================================================
+# Floorplan and scan targets
+# =============================================================================
+
+# The latest placed database, or FLOORPLAN_ODB when given
+latest_placed = $(or $(FLOORPLAN_ODB),$(shell ls -t $(BUILD_ROOT)/$*/3_place.odb \
+  $(BUILD_ROOT)/$*/3_2_stitch.odb 2>/dev/null | head -n 1))
+
+$(addprefix check-floorplan-,$(PARTITIONS)): check-floorplan-%:
+	@test -n "$(latest_placed)" || { echo "[$*] no placed database in $(BUILD_ROOT)/$*"; exit 1; }
+	$(level_environment) MACRO_PLACE="$($*_MACRO_PLACE)" MACRO_HALO=$($*_MACRO_HALO) \
+	  PINS="$($*_PINS)" openroad -python -no_splash -exit scripts/check_floorplan.py $(latest_placed)
 
 # =============================================================================
 # Level targets
@@ -127,9 +155,13 @@ endif
 
 synth-%:     $(BUILD_ROOT)/%/1_synth.v ;
 floorplan-%: $(BUILD_ROOT)/%/2_floorplan.odb ;
+$(addprefix global-,$(PARTITIONS)): global-%: $(BUILD_ROOT)/%/3_2_stitch.odb ;
 place-%:     $(BUILD_ROOT)/%/reports/3_place.func.timing.txt ;
 
 place: $(addprefix place-,$(LEVELS))
+
+ci:
+	scripts/ci.sh
 
 clean-%:
 	rm -rf $(BUILD_ROOT)/$*

@@ -102,25 +102,24 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 # ============================================================================
 
 # Both resets are asserted without a clock and released through two-stage
-# synchronizers. Each is bounded to its synchronizer's reset pins within one
-# period of the clock that releases it, and hold is not checked because the
-# synchronizer resamples it. The test bypass behind the synchronizer is held
-# off by test_mode and is left without a bound here.
-set core_sync_pins [get_pins -of_objects [get_cells *u_core_reset_sync*] -filter "lib_pin_name == RESETN"]
-set axi_sync_pins  [get_pins -of_objects [get_cells *u_axi_reset_sync*] -filter "lib_pin_name == RESETN"]
-set_max_delay -ignore_clock_latency 904.22  -from [get_ports rst_core_n] -to $core_sync_pins
-set_max_delay -ignore_clock_latency 1808.44 -from [get_ports rst_axi_n]  -to $axi_sync_pins
+# synchronizers, so every path from each pin is bounded to one period of the
+# clock that releases it instead of a port delay. Hold is not checked because
+# the synchronizer resamples the release. The test bypass is held off here by
+# test_mode and is bounded in the shift constraints.
+set_max_delay -ignore_clock_latency 904.22  -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 1808.44 -from [get_ports rst_axi_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 
 # ============================================================================
-# Scan
+# Scan on clk_core
 # ============================================================================
 
-# The chains carry no data while scan_en is 0, and the east scan pins reach
-# the reference partition's chain across the whole die. A zero outside delay
-# keeps the chain ends constrained without spending a budget on them.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# The chain ends are timed as data pins in this mode too, since the partition
+# views carry their scan arcs whatever scan_en holds.
+set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_outside -max 405 $scan_inputs
+set_input_delay {*}$core_outside -min 0   $scan_inputs
+
+set_output_delay {*}$core_outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]

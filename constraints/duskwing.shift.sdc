@@ -53,10 +53,22 @@ source /opt/signoff/sdc.tcl
 
 # The tester drives and samples every pin at a quarter of the shift period.
 set shift_outside [at_mean_arrival clk_shift]
-set shift_inputs  [get_ports -filter "direction == input" {tx_* rx* axi_* clk_axi_en rst_* scan_in*}]
+set shift_inputs  [get_ports -filter "direction == input" {tx_* rx* axi_* clk_axi_en scan_in*}]
 
 set_input_delay {*}$shift_outside -max 2500 $shift_inputs
 set_input_delay {*}$shift_outside -min 0    $shift_inputs
 
 set_output_delay {*}$shift_outside -max 2500 [all_outputs]
 set_output_delay {*}$shift_outside -min 0    [all_outputs]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# test_mode passes both reset pins around their synchronizers, straight to
+# the stations and the register file. Every path from each pin, bypass and
+# synchronizer reset pins alike, keeps the functional bound, and hold is not
+# checked because the reset is held for many shift cycles around capture.
+set_max_delay -ignore_clock_latency 904.22  -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency 1808.44 -from [get_ports rst_axi_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]

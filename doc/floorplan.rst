@@ -3,12 +3,12 @@ Duskwing partition floorplans
 ===============================================================================
 
 The canceller slice and the reference partition are hardened once each and
-placed by the top, the slice four times. Each outline is sized from the
-partition's first synthesis at a utilization of 53% of the die, with a height
-of 118.8 um so that it fits the top's partition band from 6.5 to 125.3 um.
-Widths and heights are whole steps of the top's origin grid (0.432 um in x,
-2.16 um in y), so that every copy of a partition lands on the same rows and
-M4 and M5 tracks.
+placed by the top, the slice four times. Both have a height of 136.08 um, so
+that they fill the top's partition band from 6.48 to 142.56 um and the die
+comes out near 3:1. Each width is sized from the partition's first synthesis
+at a utilization of 53% of the die. Widths and heights are whole steps of the
+top's origin grid (0.432 um in x, 2.16 um in y), so that every copy of a
+partition lands on the same rows and M4 and M5 tracks.
 
 1 Common rules
 ===============================================================================
@@ -24,7 +24,7 @@ Item                      Value
 ========================= ===================================================
 placement site            asap7sc7p5t, 0.054 x 0.27 um
 origin grid of the top    0.432 x 2.16 um (8 sites, 8 rows)
-height                    118.8 um (55 grid steps, 440 rows)
+height                    136.08 um (63 grid steps, 504 rows)
 core inset                1.08 um on every side (20 sites, 4 rows)
 macro origin in y         multiple of 2.16 um, so macro pins lie on M4 tracks
 macro origin in x         flush with the core edge, on the site grid
@@ -64,8 +64,8 @@ Item                    fakeregfile_64x64 fakeram7_256x32   Unit
 switching inputs        78                42                per macro
 hold buffer area        28.4              15.3              um2 per macro
 macros in a column      2                 1
-column height           58.24             42.0              um
-width at density 0.5    1.95              0.73              um
+column height           62.56             42.0              um
+width at density 0.5    1.82              0.73              um
 channel                 4.32              2.16              um
 ======================= ================= ================= ==================
 
@@ -85,6 +85,30 @@ westmost strip. SDFHx1 has only an inverted output, so every cell of a chain
 inverts. The flow writes the chains in shift order to
 ``build/LEVEL/scan_chains.json`` for the shift simulation.
 
+1.5 Checks
+-------------------------------------------------------------------------------
+
+The flow stops with an error when a mode's SDC names an object that the
+netlist lacks, when the functional or shift mode leaves an endpoint
+unconstrained once the chains are stitched, when a macro overlaps a tap or
+leaves the core, or when a supply pin or shape is off the grid. The target
+``check-floorplan-LEVEL`` then holds the latest placed database to the rules
+in the following table, one line each.
+
+============== ================================================================
+Check          Rule
+============== ================================================================
+utilization    synthesized cells, scan increment and macros at 53 +/- 2% of
+               the die
+keep-outs      no row within a macro's 1.08 um halo, and once the cells are
+               legalized no standard cell either
+pin sides      each port in its group's span, on the group's edge and layer
+orientation    every macro flush with its column's edge, pins facing the core
+scan chains    four chains from ``scan_in[i]`` to ``scan_out[i]``, every flop
+               on exactly one, every SE on ``scan_en``
+layers         no pin, wire or strap above M5, routing layers up to M5
+============== ================================================================
+
 2 Canceller slice
 ===============================================================================
 
@@ -100,15 +124,16 @@ cells after synthesis             39,748       3,841 flops, 17 clock gates
 standard cell area                5,238.3 um2  LVT, before scan
 scan flop increment               280.0 um2    3,841 x 0.0729 um2
 macro area                        936.3 um2    4 x 8.36 x 28 um
-area at 53%                       12,178.6 um2 die area
-width at 118.8 um                 102.51 um    before rounding
-outline width                     102.816 um   238 grid steps, height 118.8
-core width                        100.656 um   height 116.64 um
+area at 53%                       12,178.5 um2 die area
+width at 136.08 um                89.49 um     before rounding
+outline width                     89.856 um    208 grid steps
+core                              87.696 um    by 133.92 um
 ================================= ============ ===============================
 
-The slice synthesizes to 1.66 times the 24,000 cells of the plan, so its
-outline is 30.7 um wider than the 72.1 um that the top floorplan allows for
-it.
+The present synthesis maps to LVT and SLVT and holds 4,568 flops. It gives
+6,029.1 um2 of standard cells and 333.0 um2 of scan increment, so the die
+utilization is 59.7%, above the bound of section 1.5. Between the macro
+columns and their channels the datapath has a band 60.2 um wide.
 
 2.2 Macros
 -------------------------------------------------------------------------------
@@ -120,10 +145,10 @@ corners of the placed outlines.
 ============== ======= =========== ============== ==========
 Instance       Column  Orientation Origin (um)    Pins face
 ============== ======= =========== ============== ==========
-u_history      west    MY          1.08, 30.24    east
-u_delayed      west    MY          1.08, 60.48    east
-u_taps_work    east    R0          93.366, 30.24  west
-u_taps_next    east    R0          93.366, 60.48  west
+u_history      west    MY          1.08, 36.72    east
+u_delayed      west    MY          1.08, 71.28    east
+u_taps_work    east    R0          80.406, 36.72  west
+u_taps_next    east    R0          80.406, 71.28  west
 ============== ======= =========== ============== ==========
 
 2.3 Pins
@@ -160,15 +185,15 @@ cells after synthesis             9,687        735 flops, no clock gate
 standard cell area                1,248.5 um2  LVT, before scan
 scan flop increment               53.6 um2     735 x 0.0729 um2
 macro area                        351.1 um2    8.36 x 42 um
-area at 53%                       3,119.3 um2  die area
-width at 118.8 um                 26.26 um     before rounding
-outline width                     26.352 um    61 grid steps, height 118.8
-core width                        24.192 um    height 116.64 um
+area at 53%                       3,119.2 um2  die area
+width at 136.08 um                22.92 um     before rounding
+outline width                     23.328 um    54 grid steps
+core                              21.168 um    by 133.92 um
 ================================= ============ ===============================
 
-The partition needs about half of the 51 um that the top floorplan allows for
-it. Its rows are short enough that the end caps alone keep every cell within
-the tap distance.
+The present synthesis holds 772 flops and gives 1,235.5 um2 of standard
+cells, so the die utilization is 51.8%. Its rows are short enough that the
+end caps alone keep every cell within the tap distance.
 
 3.2 Macro
 -------------------------------------------------------------------------------
@@ -179,7 +204,7 @@ facing east, as listed in the following table.
 ============== ======= =========== ============== ==========
 Instance       Column  Orientation Origin (um)    Pins face
 ============== ======= =========== ============== ==========
-u_delay_line   west    MY          1.08, 56.16    east
+u_delay_line   west    MY          1.08, 69.12    east
 ============== ======= =========== ============== ==========
 
 3.3 Pins

@@ -7,9 +7,10 @@ slice in one row across the die, with the top's own logic around them. The
 south corridor holds the reference bus stations and the receive staging, the
 north corridor the cancelled staging and the residual stations, and the east
 region the AXI4-Lite slave, the register file, the monitors, the reset
-synchronizers and the AXI clock gate. The partitions are read as abstracts:
-their own LEF and Liberty once the partition flow has written them, and
-placeholders of the same outline and pin sides until then.
+synchronizers and the AXI clock gate, fenced together with their fan-in
+logic. The partitions are read as abstracts written from their latest placed
+databases, or as placeholders of the same outline and pin sides where a
+partition has not been placed yet.
 
 1 Outline
 ===============================================================================
@@ -36,22 +37,37 @@ Item                        Size, um  Reason
 west margin                 6.048     transmit port buffers
 channel after the reference 10.368    repeaters and clock branch
 channel between slices      9.936     repeaters and clock branch, under 12 um
-east region                 18.144    AXI, registers, monitors, resets
+east region                 28.512    AXI, registers, monitors, resets
 south corridor              6.480     stations, staging and clock trunk
 north corridor              7.560     cancelled staging and residual stations
 =========================== ========= ===========================================
 
 The die is then
 
-* width = 6.048 + W_ref + 10.368 + 4 W_slice + 3 x 9.936 + 18.144
+* width = 6.048 + W_ref + 10.368 + 4 W_slice + 3 x 9.936 + 28.512
 * height = 6.480 + H + 7.560, with H the common partition height
 
-With the planned outlines (W_ref = 50.976, W_slice = 72.144, H = 118.8) this
-gives 403.920 x 132.840 um (3.04:1) and a slice pitch of 82.080 um. The
-partition flow now sets W_ref = 23.328, W_slice = 89.856 and H = 136.08,
-which gives 447.120 x 150.120 um (2.98:1) and a slice pitch of 99.792 um.
+The partition settings give W_ref = 23.328, W_slice = 89.856 and H = 136.08,
+so the die is 457.488 x 150.120 um (3.05:1) with a slice pitch of 99.792 um.
 The floorplan script reads the widths and the height from the partition LEF,
-so the die follows the partitions without a change to the script.
+so the die follows the partitions without a change to the script. The placed
+partition databases that the views are written from still carry the earlier
+outlines (26.352 x 118.8 and 102.816 x 118.8 um), which give a die of
+512.352 x 132.840 um (3.86:1) until the partitions are placed again.
+
+1.3 East region
+-------------------------------------------------------------------------------
+
+The east region holds the register file, the four residual monitors, the two
+reset synchronizers and the AXI clock gate. These are fenced together with
+every gate in their fan-in cones, which synthesis gives as 2,067 registers
+and 12,941 gates of 2,050 um2. Scan replacement adds 0.073 um2 to each of the
+2,062 flops, and placement repair grew the fenced logic to about 2,240 um2
+in the runs so far. At a target use of 60% the fence must be 3,730 um2, or
+24.8 um across the 150.12 um height. The fence starts 0.27 um east of the last
+slice, and a strip of 2.16 um along the east edge stays outside it for the
+port buffers, so the region is 27.3 um wide, rounded up to 28.512 um (66 steps
+of 0.432 um). The fence is then 26.082 x 150.12 um (3,915 um2).
 
 2 Partitions
 ===============================================================================
@@ -85,8 +101,9 @@ tx_valid, tx_data             west   the reference partition's tx pins, in y
 rxk_valid, rxk_data           south  slice k's rx pins, in x
 cancelk_valid, cancelk_data   north  slice k's cancel pins, in x
 clk                           south  die centre
-axi_*, clk_axi_en, rst_*,     east   2 um from each corner
-scan_*, test_mode
+scan_*, test_mode             east   2 to 8 um from the south corner
+axi_*, clk_axi_en, rst_*      east   10 um from the south corner to 2 um
+                                     from the north corner
 ============================= ====== ==========================================
 
 4 Layers and power
@@ -133,62 +150,123 @@ in the corridors, the west margin and the east region, while repair and the
 clock tree can still put repeaters and buffers there. Well taps are placed
 every 25 um in the top's rows.
 
-6 Partition views
+The east fence is a region that holds the fenced cells. OpenROAD's global
+placer confines a region's cells only through a placement group, and with one
+it counted every partition as fixed area inside the fence and diverged.
+Global placement therefore runs in two passes at SS on the functional
+constraints:
+
+1. every cell, timing driven, at a density of 0.60
+2. the fenced cells alone, with the rest of the die blocked and the other
+   cells fixed, at 0.72 and up to an overflow of 0.3, below which this pass
+   diverged
+
+A third pass that placed the other cells again around the fixed fence also
+diverged, so the other cells keep their first-pass places. Legalization does
+not hold the fence, and the fence use is measured after it.
+
+Scan stitching, port buffering, repair and legalization follow. The residual
+stations are not fenced and keep their first-pass places, most of them in the
+north corridor.
+
+6 Scan
 ===============================================================================
 
-Until the partition flow has written a partition's abstract LEF and its
-timing views, the top reads placeholders that a script builds from the
-partition's RTL ports, its outline and its pin groups. The placeholder LEF
-has the outline, every signal pin on its planned edge and track, M5 supply
-straps at a pitch of 4.32 um, and obstructions on M1 to M5. The placeholder
-Liberty times every input against ``clk`` with a setup of 200 ps and every
-output with a clock-to-output of 200 ps, the partition port budget at an
-ideal clock. Timing through a partition is therefore an estimate until the
-real views are read.
+Every flop of the top is a scan flop (SDFHx1, which has only QN, so the
+chains invert at each cell) except the four flops of the two reset
+synchronizers, which keep their asynchronous reset and are bypassed by
+``test_mode``. ``scan_en`` drives the SE pin of every scan flop and of the AXI
+clock gate.
 
-The real views are taken from ``build/LEVEL/views/LEVEL.lef`` and
-``build/LEVEL/views/LEVEL.CORNER.lib`` once they exist, where the Liberty
-must be written with one corner loaded and from an SDC without
-``set_driving_cell``.
+The four chains run from ``scan_in[k]`` through the reference partition and
+the four slices to ``scan_out[k]``, as wired in the RTL. The top's flops join
+each chain on the leg that passes them, split among the four chains by
+position:
 
-7 Placed results
+============================ ===================================================
+Leg                          Top flops taken
+============================ ===================================================
+scan_in to u_reference       south corridor and west margin, east to west
+partition to next partition  north corridor from the partition's scan_out pins
+                             to the next channel, west to east
+u_slice3 to scan_out         north corridor over the last slice, then the east
+                             region in four strips, each north to south
+============================ ===================================================
+
+The chain order, with the partitions' own chains expanded under their
+instance names, is written to ``build/duskwing/scan_chains.json``.
+
+7 Partition views
+===============================================================================
+
+Each partition is read through views written from its latest placed database
+(``build/LEVEL/3_place.odb``) into ``build/LEVEL/views``: the abstract LEF
+(``write_abstract_lef -bloat_occupied_layers``, so M1 to M5 are obstructed
+over the whole outline) and one Liberty view for each of SS and FF, each
+written by ``write_timing_model`` in a session with that corner alone. The
+timing views use the partition's functional SDC less ``set_driving_cell`` and
+with ``scan_en`` free, so that they hold the scan arcs, and wire parasitics
+estimated from placement with ideal clocks. A partition that has no placed
+database is read through a placeholder instead, and the synthesis and
+floorplan logs name the source of each partition's views.
+
+The placeholder LEF has the outline from the partition settings, every
+signal pin on its planned edge and track, M5 supply straps at a pitch of
+4.32 um, and obstructions on M1 to M5. The placeholder Liberty times every
+input against ``clk`` with a setup of 200 ps and every output with a
+clock-to-output of 200 ps.
+
+8 Placed results
 ===============================================================================
 
 The results below come from the placed top at SS (0.63 V, 100 C) with ideal
-clocks, estimated wire parasitics and the placeholder partition views. They
-are estimates until the partition views and the clock tree are in.
+clocks and wire parasitics estimated from placement. The partitions are read
+through views of their placed databases, which still have the earlier
+outlines, so the die is 512.352 x 132.840 um.
 
-The worst setup slack of each interface is given in the following table.
+The worst setup slack of each interface in the functional mode is given in
+the following table.
 
 ====================== =========== ==============================================
 Interface              Slack, ps   Worst endpoint
 ====================== =========== ==============================================
-transmit input         269.9       u_reference/tx_valid
-receive input          392.9       receive staging of slice 3
-cancelled output       197.8       cancel3_data[20]
-AXI input              624.9       register file write data
-AXI output             685.4       axi_rdata[10]
-AXI clock enable       403.3       clock gate enable
-into the slices        427.1       u_slice0/cfg_adapt
-top registers          -149.0      residual monitor 0, window sum bit 46
+transmit input         408.5       u_reference/tx_valid
+receive input          377.4       receive staging of slice 1
+cancelled output       244.1       cancel1_data[19]
+AXI input              408.1       register file write data
+AXI output             494.1       axi_rdata[9]
+AXI clock enable       395.3       clock gate enable
+scan input             373.1       first top flop of chain 2
+scan output            197.0       scan_out[1]
+resets                 833.6       core synchronizer reset pin
+out of the reference   321.6       status station
+into the slices        537.4       u_slice3/cfg_nco_step[16]
+out of the slices      837.5       status station
+top registers          -365.7      monitor 0 power to register file
 ====================== =========== ==============================================
 
-The residual monitors' window sum is the only failing path. Its 48-bit add,
-window compare and result multiplexer take about 700 ps of logic, and the
-placer spreads each monitor along the 7.56 um north corridor, which adds
-about 300 ps of wire.
+The worst paths of the functional mode run from the residual stations, which
+keep their first-pass places in the north corridor, into their monitors in
+the fence (WNS -523.5 ps, TNS -173,992 ps), and from the monitors' power
+registers (clk_core) into the register file (clk_axi). The shift mode has no
+failing setup path.
 
-The use of each region is given in the following table. Cells in the
-channels are port and repair buffers.
+The use of each region is given in the following table. The east fence row
+counts the fenced cells only, and repair buffers are counted in their region.
 
 ================ ======== =========== =========== ========
 Region           Cells    Used, um2   Area, um2   Use, %
 ================ ======== =========== =========== ========
-south corridor   1096     132.4       2779.8      4.8
-north corridor   14624    1794.1      3243.1      55.3
-east region      7592     834.5       2723.8      30.6
-west margin      1045     33.1        823.0       4.0
-channels         4050     119.9       5467.2      2.2
+south corridor   1208     183.6       3135.3      5.9
+north corridor   4675     829.0       3657.8      22.7
+east region      13957    2029.8      3787.5      53.6
+west margin      913      29.0        718.5       4.0
+channels         4048     242.6       4772.9      5.1
+east fence                1745.0      3464.7      50.4
 ================ ======== =========== =========== ========
 
-The top holds 21,773 standard cells, of which 2,455 (11.3%) are SLVT.
+Of the 1,236 monitor cells that keep a name, 1,183 lie in the east region
+after legalization. Of the 132 residual station flops, 106 lie in the north
+corridor and 26 in the east region. The top holds 18,635 standard cells, of
+which 1,795 (9.6%) are SLVT. Each chain holds 704 to 715 of the top's flops
+and 4,719 to 4,743 cells in all.

@@ -6,8 +6,12 @@ canceller_slice_TOP          := canceller_slice
 canceller_slice_RTL          := rtl/common/regfile_64x64.sv $(sort $(wildcard rtl/slice/*.sv))
 canceller_slice_MACROS       := fakeregfile_64x64
 
+# Delay target of the ABC mapper, ps. At 750 ps the placed slice missed by
+# 9.6 ps at 72 endpoints, with 246 um2 more cell area than at 650 ps.
+canceller_slice_ABC_TARGET   := 650
+
 # Outline, um
-canceller_slice_DIE          := 102.816 118.8
+canceller_slice_DIE          := 94.176 146.88
 
 # Macro columns: instance:side:centre as a fraction of the core height
 canceller_slice_MACRO_PLACE  := u_history:west:0.37 \

@@ -61,3 +61,14 @@ if {[llength $floating]} {
 }
 
 write_db $::env(BUILD)/2_floorplan.odb
+
+# check_placement would also judge the unplaced standard cells, so they are
+# dropped from this session once the database is written. A failure here
+# removes the database through make.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    odb::dbInst_destroy $inst
+  }
+}
+check_placement -verbose

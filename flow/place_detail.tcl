@@ -5,7 +5,7 @@
 source flow/platform.tcl
 read_db $::env(BUILD)/3_2_stitch.odb
 read_corners SS
-read_sdc constraints/$::env(LEVEL).func.sdc
+read_constraints func
 
 # scan_en is freed here, since port buffering and design repair skip a
 # constant net and its fanout tree would not be built

@@ -58,3 +58,29 @@ proc set_wire_models {} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# OpenSTA only warns about an object that the SDC names and the netlist
+# lacks, so any warning while the file is read stops the run.
+proc read_constraints {mode} {
+  set sdc constraints/$::env(LEVEL).$mode.sdc
+  utl::teeStringBegin
+  read_sdc $sdc
+  set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} [utl::teeStringEnd]]
+  if {[llength $warnings]} {
+    error "$sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# leaves every gated register of the shift mode untimed. The scan flops' SE
+# pins are held instead and the gates' SE is timed from scan_en.
+proc time_shift_through_gates {} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  set_input_delay -clock clk_shift -max 5000 [get_ports scan_en]
+  set_input_delay -clock clk_shift -min 0    [get_ports scan_en]
+}

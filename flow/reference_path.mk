@@ -6,8 +6,12 @@ reference_path_TOP           := reference_path
 reference_path_RTL           := rtl/common/sram_256x32.sv $(sort $(wildcard rtl/reference/*.sv))
 reference_path_MACROS        := fakeram7_256x32
 
+# Delay target of the ABC mapper, ps. At 650 ps the synthesized logic was
+# 11% larger than at 750 ps, more than the 53% outline can take.
+reference_path_ABC_TARGET    := 750
+
 # Outline, um
-reference_path_DIE           := 26.352 118.8
+reference_path_DIE           := 21.168 146.88
 
 # Macro columns: instance:side:centre as a fraction of the core height
 reference_path_MACRO_PLACE   := u_delay_line:west:0.66

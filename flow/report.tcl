@@ -10,16 +10,9 @@ set mode    $::env(MODE)
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-read_sdc constraints/$::env(LEVEL).$mode.sdc
-
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves every gated register of the shift mode untimed. The report holds
-# the scan flops' SE pins instead and times the gates' SE from scan_en.
+read_constraints $mode
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-  set_input_delay -clock clk_shift -max 5000 [get_ports scan_en]
-  set_input_delay -clock clk_shift -min 0    [get_ports scan_en]
+  time_shift_through_gates
 }
 
 set_wire_models
@@ -36,6 +29,10 @@ report_tns -digits 1                                                     >> $tim
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1                                    >> $timing
 report_checks -path_delay min -group_path_count 3 -digits 1              >> $timing
+
+# The worst paths tend to share one macro, so the endpoints are listed apart
+report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+  -format end -digits 1             > $reports/3_place.$mode.endpoints.txt
 
 set checks $reports/3_place.$mode.checks.txt
 check_setup -verbose                                                      > $checks

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# synth.tcl : partition synthesis to ASAP7 LVT cells
+# synth.tcl : partition synthesis to ASAP7 LVT and SLVT cells
 # -----------------------------------------------------------------------------
 
 yosys -import
@@ -13,26 +13,29 @@ file mkdir $build/reports
 # Libraries
 # =============================================================================
 
-# Logic is mapped in LVT at SS. SLVT enters later, only where timing repair
-# swaps it in, to keep under the specification's SLVT share.
-set cell_libs [list \
-  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-  $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+# Logic is mapped to LVT and SLVT at SS. Flops, clock gates and tie cells
+# stay LVT.
+set cell_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {SIMPLE INVBUF AO OA} {
+    set date [expr {$group eq "INVBUF" ? 220122 : 211120}]
+    lappend cell_libs $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
+  }
+}
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-# The library that ABC merges from several Liberty files here lacks the
-# inverters and buffers, and its mapper then crashes. ABC is given one file
-# that holds the cell groups of all four instead.
-set merged_lib $build/lvt_ss_merged.lib
+# ABC drops a Liberty file of fewer than three cell classes. The INVBUF file
+# has two, so when it is read first the files after it merge without any
+# inverter or buffer, and the mapper crashes. Yosys also caches a merged
+# library under the set of file names, whatever their order, so one bad
+# merge on the machine spoils every later run. ABC is given one file of the
+# cell groups of all eight instead.
+set merged_lib $build/abc_cells.lib
 set merged ""
 foreach lib $cell_libs {
   set channel [open $lib rb]
-  set text [read $channel]
+  set text [zlib gunzip [read $channel]]
   close $channel
-  if {[string match *.gz $lib]} { set text [zlib gunzip $text] }
   set last [string last "\}" $text]
   if {$merged eq ""} {
     set merged [string range $text 0 [expr {$last - 1}]]
@@ -44,7 +47,6 @@ foreach lib $cell_libs {
 set channel [open $merged_lib w]
 puts $channel "$merged\n\}"
 close $channel
-set liberty_args [list -liberty $merged_lib]
 
 # DFFHQx4 and the reset flops have no scan twin. Scan flops and clock gates
 # come only from the flow.
@@ -53,7 +55,7 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFASRHQN* *ASYNC*}
   lappend dont_use_args -dont_use $pattern
 }
 
-foreach lib $cell_libs {
+foreach lib [concat $cell_libs $flop_lib] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
@@ -66,7 +68,7 @@ foreach macro $::env(MACROS) {
 # Elaboration
 # =============================================================================
 
-read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$::env(RTL)
+read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design {*}$::env(RTL)
 setattr -unset init
 hierarchy -check -top $design
 
@@ -98,7 +100,28 @@ dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
 setundef -zero
-abc -D $::env(CLOCK_PERIOD_PS) {*}$liberty_args {*}$dont_use_args
+
+# The old mapper with a delay target, then gain-based buffering and sizing,
+# which is where SLVT comes in. The default &nf mapping ignores the target
+# and left the slice 206 ps short after placement.
+set target $::env(ABC_TARGET_PS)
+set script $build/abc.script
+set channel [open $script w]
+puts $channel "strash\ndch\nmap -D $target\ntopo\nbuffer -c\nupsize -c -D $target\ndnsize -c -D $target"
+close $channel
+set constr $build/abc.constr
+set channel [open $constr w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898"
+close $channel
+# The tap accumulate starts at a macro's read data, 240 ps into the cycle,
+# which ABC cannot see, so its module is kept apart and mapped for 300 ps.
+set fast_script $build/abc_fast.script
+set channel [open $fast_script w]
+puts $channel "strash\ndch\nmap -D 300\ntopo\nbuffer -c\nupsize -c -D 300\ndnsize -c -D 300"
+close $channel
+abc -script $fast_script -constr $constr -liberty $merged_lib {*}$dont_use_args tap_accumulator*
+abc -script $script -constr $constr -liberty $merged_lib {*}$dont_use_args $design
+flatten
 splitnets
 opt_clean -purge
 
@@ -110,9 +133,10 @@ opt_clean -purge
 # =============================================================================
 
 tee -o $build/reports/1_synth.check.txt check -assert -mapped
-foreach macro $::env(MACROS) {
-  lappend liberty_args -liberty $lib_dir/$macro.lib
+set stat_args {}
+foreach lib [concat $cell_libs $flop_lib [lmap macro $::env(MACROS) {string cat $lib_dir/$macro.lib}]] {
+  lappend stat_args -liberty $lib
 }
-tee -o $build/reports/1_synth.stat.txt stat {*}$liberty_args
+tee -o $build/reports/1_synth.stat.txt stat {*}$stat_args
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

@@ -60,3 +60,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Faults of the project's own checks
+# ------------------------------------------------------------------------------
+
+[[fault]]
+name    = "pin_off_its_edge"
+build   = "openroad -python -no_splash -exit tests/cases/floorplan/move_pin.py build/canceller_slice/3_2_stitch.odb build/canceller_slice/3_2_stitch.odb"
+command = "make check-floorplan-canceller_slice FLOORPLAN_ODB=build/canceller_slice/3_2_stitch.odb"
+says    = "scan_out[0] is off north"

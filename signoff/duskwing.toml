@@ -38,13 +38,13 @@ model = ["rtl/macro_models/fakeram7_256x32.sv"]
 name = "reference_path"
 lef  = "build/reference_path/views/reference_path.lef"
 gds  = "build/reference_path/6_final.gds"
-lib  = { slow = "build/reference_path/views/reference_path.SS.lib", fast = "build/reference_path/views/reference_path.FF.lib" }
+lib  = { slow = "build/reference_path/views/reference_path.SS.lib", typical = "build/reference_path/views/reference_path.TT.lib", fast = "build/reference_path/views/reference_path.FF.lib" }
 
 [[macro]]
 name = "canceller_slice"
 lef  = "build/canceller_slice/views/canceller_slice.lef"
 gds  = "build/canceller_slice/6_final.gds"
-lib  = { slow = "build/canceller_slice/views/canceller_slice.SS.lib", fast = "build/canceller_slice/views/canceller_slice.FF.lib" }
+lib  = { slow = "build/canceller_slice/views/canceller_slice.SS.lib", typical = "build/canceller_slice/views/canceller_slice.TT.lib", fast = "build/canceller_slice/views/canceller_slice.FF.lib" }
 
 # ------------------------------------------------------------------------------
 # Ports and crossings

@@ -51,7 +51,7 @@ ORIGIN_GRID_Y = 2.160
 WEST_MARGIN = 6.048
 FIRST_CHANNEL = 10.368
 CHANNEL = 9.936
-EAST_REGION = 18.144
+EAST_REGION = 28.512
 SOUTH_CORRIDOR = 6.480
 NORTH_CORRIDOR = 7.560
 
@@ -196,8 +196,10 @@ for k in range(4):
 centre = to_dbu(die_width / 2)
 place_row(take(r"clk"), "S", centre - track_pitch, centre + track_pitch)
 
-# AXI, clock enable, resets and scan on the east edge
-place_row(take(r"axi_.*|clk_axi_en|rst_.*|scan_.*|test_mode"), "E", to_dbu(2.0), to_dbu(die_height - 2.0))
+# Scan and test pins at the south end of the east edge, where the chains
+# leave for the south corridor and come back out of the east region
+place_row(take(r"scan_.*|test_mode"), "E", to_dbu(2.0), to_dbu(8.0))
+place_row(take(r"axi_.*|clk_axi_en|rst_.*"), "E", to_dbu(10.0), to_dbu(die_height - 2.0))
 assert not bterms, f"ports left without a side: {sorted(bterms)}"
 
 # ============================================================================
@@ -258,4 +260,4 @@ for band in range(bands):
 print(f"M7 reserved: {bands} bands of {band_tracks} tracks, "
       f"{100.0 * reserved / (to_dbu(die_width) * to_dbu(die_height)):.1f}% of the layer")
 
-design.writeDb(f"{build}/2_floorplan.odb")
+design.writeDb(f"{build}/2_1_floorplan.odb")

@@ -15,6 +15,7 @@ colours = {
     "partition": 0xc8c8c8,
     "keepout":   0xa0a0a0,
     "channel":   0xf0d890,
+    "fence":     0xf8e0c8,
     "reserved":  0xe8b0e8,
     "tap":       0x909090,
     "logic":     0x90a8d8,

@@ -74,6 +74,8 @@ set interfaces [list \
     "AXI input"           [list -from $axi_inputs] \
     "AXI output"          [list -to $axi_outputs] \
     "AXI clock enable"    [list -from [get_ports clk_axi_en]] \
+    "scan input"          [list -from [get_ports scan_in*]] \
+    "scan output"         [list -to [get_ports scan_out*]] \
     "resets"              [list -from [get_ports rst_*]] \
     "reference bus"       [list -from $reference_pins -to [all_registers -data_pins]] \
     "into slices"         [list -to $slice_pins] \
@@ -137,6 +139,11 @@ foreach {name box} $regions {
 }
 set count(cell) 0
 set count(slvt) 0
+foreach unit {monitor station} {
+    foreach name [dict keys $regions] {
+        set found($unit,$name) 0
+    }
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -145,6 +152,11 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set name [region_of [expr {0.5 * ([$box xMin] + [$box xMax]) * $scale}] \
                         [expr {0.5 * ([$box yMin] + [$box yMax]) * $scale}]]
+    if {[string match {gen_monitor*u_monitor.*} [$inst getName]]} {
+        incr found(monitor,$name)
+    } elseif {[string match {gen_monitor*u_residual_station.*} [$inst getName]]} {
+        incr found(station,$name)
+    }
     set used($name) [expr {$used($name) + [$master getWidth] * [$master getHeight] * $scale * $scale}]
     incr cells($name)
     if {[$master getType] ne "CORE_WELLTAP"} {
@@ -173,6 +185,11 @@ foreach {name box} $regions {
     }
     puts $channel [format "%-16s %8d %11.1f %11.1f %8.1f" $name $cells($name) $used($name) $area \
                       [expr {100.0 * $used($name) / $area}]]
+}
+puts $channel ""
+puts $channel [format "%-16s %8s %8s" region monitors stations]
+foreach name [dict keys $regions] {
+    puts $channel [format "%-16s %8d %8d" $name $found(monitor,$name) $found(station,$name)]
 }
 puts $channel ""
 puts $channel [format "%-16s %8d" "standard cells" $count(cell)]

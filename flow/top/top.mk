@@ -6,6 +6,7 @@ duskwing_TOP           := duskwing
 duskwing_RTL           := rtl/common/clock_gate.sv rtl/common/reset_synchronizer.sv \
                           $(sort $(wildcard rtl/top/*.sv))
 duskwing_PLACE_DENSITY := 0.60
+duskwing_FENCE_DENSITY := 0.72
 
 LEVELS += duskwing
 
@@ -15,15 +16,46 @@ DUSKWING := $(BUILD_ROOT)/duskwing
 # Partition views
 # ============================================================================
 
-# A partition's own LEF and Liberty are taken once its flow has written them;
-# until then the top works on placeholders of the same outline and pin sides.
-# The choice is made when make starts.
+# Each partition is read through the views of its latest placed database.
+# A partition without one is read through a placeholder of the same outline
+# and pin sides, and the synthesis and floorplan logs say so. The choice is
+# made when make starts, and the partition's own stages are never run from here.
 TOP_PARTITIONS := reference_path canceller_slice
 
-partition_view = $(if $(wildcard $(BUILD_ROOT)/$(1)/views/$(1).lef),$(BUILD_ROOT)/$(1)/views,$(DUSKWING)/abstracts)/$(1)$(2)
+placed_database = $(wildcard $(BUILD_ROOT)/$(1)/3_place.odb)
+partition_view  = $(if $(call placed_database,$(1)),$(BUILD_ROOT)/$(1)/views,$(DUSKWING)/abstracts)/$(1)$(2)
+view_sources    = $(foreach partition,$(TOP_PARTITIONS),$(if $(call placed_database,$(partition)), \
+  "views: $(partition) from $(BUILD_ROOT)/$(partition)/3_place.odb", \
+  "views: $(partition) from placeholders, as it has no placed database"))
 
 duskwing_LEFS    := $(foreach partition,$(TOP_PARTITIONS),$(call partition_view,$(partition),.lef))
 duskwing_LIBS_SS := $(foreach partition,$(TOP_PARTITIONS),$(call partition_view,$(partition),.SS.lib))
+duskwing_LIBS_FF := $(foreach partition,$(TOP_PARTITIONS),$(call partition_view,$(partition),.FF.lib))
+
+$(foreach partition,$(TOP_PARTITIONS),$(if $(call placed_database,$(partition)),, \
+  $(info duskwing: $(partition) has no placed database, so the top reads its placeholder views)))
+
+# Views of a placed partition: one OpenROAD session for each corner, so that
+# every Liberty view holds its own corner's arcs
+define partition_views
+$(BUILD_ROOT)/$(1)/views/views.sha: FORCE
+	$$(call stamp,$(BUILD_ROOT)/$(1)/3_place.odb flow/views.tcl $(FLOW_SCRIPTS) \
+	  constraints/$(1).func.sdc,$($(1)_MACROS) SS FF TT)
+
+$(BUILD_ROOT)/$(1)/views/$(1).lef $(BUILD_ROOT)/$(1)/views/$(1).SS.lib \
+  $(BUILD_ROOT)/$(1)/views/$(1).FF.lib &: $(BUILD_ROOT)/$(1)/views/views.sha
+	@mkdir -p $(BUILD_ROOT)/$(1)/views/logs
+	@for corner in SS FF TT; do \
+	  echo "[$(1)] views $$$$corner"; \
+	  log=$(BUILD_ROOT)/$(1)/views/logs/$$$$corner.log; \
+	  LEVEL=$(1) CORNER=$$$$corner BUILD=$(BUILD_ROOT)/$(1) MACROS="$($(1)_MACROS)" \
+	    openroad -no_splash -no_init -exit flow/views.tcl > $$$$log 2>&1 \
+	    || { tail -n 40 $$$$log; exit 1; }; \
+	done
+endef
+
+$(foreach partition,$(TOP_PARTITIONS),$(if $(call placed_database,$(partition)), \
+  $(eval $(call partition_views,$(partition)))))
 
 # Placeholders
 $(DUSKWING)/abstracts/ports.json: $(reference_path_RTL) $(canceller_slice_RTL)
@@ -46,33 +78,44 @@ $(DUSKWING)/stamps/synth.sha: $(BUILD_ROOT)/%/stamps/synth.sha: $(duskwing_LIBS_
 	$(call stamp,$(duskwing_RTL) $(duskwing_LIBS_SS) flow/top/synth.tcl,$(CLOCK_PERIOD_PS))
 
 $(DUSKWING)/1_synth.v: $(BUILD_ROOT)/%/1_synth.v: $(BUILD_ROOT)/%/stamps/synth.sha
-	$(call run,1_synth,BUILD=$(BUILD_ROOT)/$* RTL="$(duskwing_RTL)" \
+	$(call run,1_synth,printf '%s\n' $(view_sources); BUILD=$(BUILD_ROOT)/$* RTL="$(duskwing_RTL)" \
 	  PARTITION_LIBS="$(duskwing_LIBS_SS)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  yosys -c flow/top/synth.tcl)
 
 # ============================================================================
-# Floorplan and power grid
+# Floorplan, power grid and scan replacement
 # ============================================================================
 
 $(DUSKWING)/stamps/floorplan.sha: $(BUILD_ROOT)/%/stamps/floorplan.sha: \
   $(BUILD_ROOT)/%/1_synth.v $(duskwing_LEFS) FORCE
-	$(call stamp,$< $(duskwing_LEFS) flow/top/floorplan.py flow/top/pdn.tcl,)
+	$(call stamp,$< $(duskwing_LEFS) flow/top/floorplan.py flow/top/pdn.tcl flow/top/scan.py,)
 
 $(DUSKWING)/2_floorplan.odb: $(BUILD_ROOT)/%/2_floorplan.odb: $(BUILD_ROOT)/%/stamps/floorplan.sha
-	$(call run,2_floorplan,BUILD=$(BUILD_ROOT)/$* PARTITION_LEFS="$(duskwing_LEFS)" \
-	  openroad -python -no_splash -exit flow/top/floorplan.py)
+	$(call run,2_1_floorplan,printf '%s\n' $(view_sources); BUILD=$(BUILD_ROOT)/$* \
+	  PARTITION_LEFS="$(duskwing_LEFS)" openroad -python -no_splash -exit flow/top/floorplan.py)
+	$(call run,2_2_scan,BUILD=$(BUILD_ROOT)/$* \
+	  openroad -python -no_splash -exit flow/top/scan.py replace)
 
 # ============================================================================
-# Placement
+# Placement with scan stitching
 # ============================================================================
+
+duskwing_PLACE_SESSION = BUILD=$(BUILD_ROOT)/$* MACROS= PARTITION_LIBS_SS="$(duskwing_LIBS_SS)"
 
 $(DUSKWING)/stamps/place.sha: $(BUILD_ROOT)/%/stamps/place.sha: $(BUILD_ROOT)/%/2_floorplan.odb FORCE
-	$(call stamp,$< $(duskwing_LIBS_SS) flow/top/place.tcl $(FLOW_SCRIPTS) \
-	  constraints/duskwing.func.sdc,$(duskwing_PLACE_DENSITY))
+	$(call stamp,$< $(duskwing_LIBS_SS) flow/top/place_global.tcl flow/top/scan.py \
+	  flow/top/place_detail.tcl $(FLOW_SCRIPTS) constraints/duskwing.func.sdc \
+	  $(foreach partition,$(TOP_PARTITIONS),$(wildcard $(BUILD_ROOT)/$(partition)/scan_chains.json)), \
+	  $(duskwing_PLACE_DENSITY) $(duskwing_FENCE_DENSITY))
 
 $(DUSKWING)/3_place.odb: $(BUILD_ROOT)/%/3_place.odb: $(BUILD_ROOT)/%/stamps/place.sha
-	$(call run,3_place,BUILD=$(BUILD_ROOT)/$* MACROS= PARTITION_LIBS_SS="$(duskwing_LIBS_SS)" \
-	  PLACE_DENSITY=$(duskwing_PLACE_DENSITY) openroad -no_splash -no_init -exit flow/top/place.tcl)
+	$(call run,3_1_global,$(duskwing_PLACE_SESSION) PLACE_DENSITY=$(duskwing_PLACE_DENSITY) \
+	  FENCE_DENSITY=$(duskwing_FENCE_DENSITY) \
+	  openroad -no_splash -no_init -exit flow/top/place_global.tcl)
+	$(call run,3_2_stitch,BUILD=$(BUILD_ROOT)/$* PARTITION_BUILDS="$(addprefix $(BUILD_ROOT)/,$(TOP_PARTITIONS))" \
+	  openroad -python -no_splash -exit flow/top/scan.py stitch)
+	$(call run,3_3_detail,$(duskwing_PLACE_SESSION) \
+	  openroad -no_splash -no_init -exit flow/top/place_detail.tcl)
 
 # ============================================================================
 # Placed timing and picture
@@ -84,8 +127,8 @@ $(DUSKWING)/stamps/report.sha: $(BUILD_ROOT)/%/stamps/report.sha: $(BUILD_ROOT)/
 
 $(DUSKWING)/reports/3_place.func.timing.txt: $(BUILD_ROOT)/%/reports/3_place.func.timing.txt: \
   $(BUILD_ROOT)/%/stamps/report.sha
-	$(call run,3_report_func,BUILD=$(BUILD_ROOT)/$* MACROS= PARTITION_LIBS_SS="$(duskwing_LIBS_SS)" \
-	  MODE=func openroad -no_splash -no_init -exit flow/top/report.tcl)
-	$(call run,3_report_shift,BUILD=$(BUILD_ROOT)/$* MACROS= PARTITION_LIBS_SS="$(duskwing_LIBS_SS)" \
-	  MODE=shift openroad -no_splash -no_init -exit flow/top/report.tcl)
-	$(call run,3_picture,BUILD=$(BUILD_ROOT)/$* $(PYTHON_EXE) flow/top/picture.py)
+	$(call run,3_4_report_func,$(duskwing_PLACE_SESSION) MODE=func \
+	  openroad -no_splash -no_init -exit flow/top/report.tcl)
+	$(call run,3_5_report_shift,$(duskwing_PLACE_SESSION) MODE=shift \
+	  openroad -no_splash -no_init -exit flow/top/report.tcl)
+	$(call run,3_6_picture,BUILD=$(BUILD_ROOT)/$* $(PYTHON_EXE) flow/top/picture.py)
