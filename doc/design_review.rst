@@ -31,7 +31,7 @@ R6   partition origins at an 82 um pitch lie off the  minor    origins on a 0.43
      M5 tracks                                                 slice pitch 82.08 um
 R7   Ck balanced to the slice trees would spend 330   minor    budgets from the mean arrival at each         port budgets and skew in
      ps of the 427 ps output budget                            interface's port registers                    func timing
-R8   a 48-bit monitor result read as two words can    minor    reading the low word captures the high word   monitor
+R8   a 48-bit monitor result read as two words can    minor    reading the low word captures the high word   monitor, window_count
      tear across a window boundary
 ==== ================================================ ======== =========================================== ==========================
 

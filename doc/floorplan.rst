@@ -3,10 +3,10 @@ Duskwing partition floorplans
 ===============================================================================
 
 The canceller slice and the reference partition are hardened once each and
-placed by the top, the slice four times. Both have a height of 136.08 um, so
-that they fill the top's partition band from 6.48 to 142.56 um and the die
-comes out near 3:1. Each width is sized from the partition's first synthesis
-at a utilization of 53% of the die. Widths and heights are whole steps of the
+placed by the top, the slice four times. Both have a height of 146.88 um, so
+that they fill the top's partition band from 6.48 to 153.36 um and the die
+comes out near 3:1. Each width is sized from the partition's present
+synthesis at a utilization of 53% of the die. Widths and heights are whole steps of the
 top's origin grid (0.432 um in x, 2.16 um in y), so that every copy of a
 partition lands on the same rows and M4 and M5 tracks.
 
@@ -24,7 +24,7 @@ Item                      Value
 ========================= ===================================================
 placement site            asap7sc7p5t, 0.054 x 0.27 um
 origin grid of the top    0.432 x 2.16 um (8 sites, 8 rows)
-height                    136.08 um (63 grid steps, 504 rows)
+height                    146.88 um (68 grid steps, 544 rows)
 core inset                1.08 um on every side (20 sites, 4 rows)
 macro origin in y         multiple of 2.16 um, so macro pins lie on M4 tracks
 macro origin in x         flush with the core edge, on the site grid
@@ -115,25 +115,25 @@ layers         no pin, wire or strap above M5, routing layers up to M5
 2.1 Outline
 -------------------------------------------------------------------------------
 
-The outline follows from the first synthesis as shown in the following table.
+The outline follows from the present synthesis as shown in the following
+table.
 
 ================================= ============ ===============================
 Item                              Value        Note
 ================================= ============ ===============================
-cells after synthesis             39,748       3,841 flops, 17 clock gates
-standard cell area                5,238.3 um2  LVT, before scan
-scan flop increment               280.0 um2    3,841 x 0.0729 um2
+cells after synthesis             47,986       4,568 flops, 16 clock gates
+standard cell area                6,029.1 um2  LVT and SLVT, before scan
+scan flop increment               333.0 um2    4,568 x 0.0729 um2
 macro area                        936.3 um2    4 x 8.36 x 28 um
-area at 53%                       12,178.5 um2 die area
-width at 136.08 um                89.49 um     before rounding
-outline width                     89.856 um    208 grid steps
-core                              87.696 um    by 133.92 um
+area at 53%                       13,770.4 um2 die area
+width at 146.88 um                93.75 um     before rounding
+outline width                     94.176 um    218 grid steps
+die utilization                   52.8%        of 13,832.6 um2
 ================================= ============ ===============================
 
-The present synthesis maps to LVT and SLVT and holds 4,568 flops. It gives
-6,029.1 um2 of standard cells and 333.0 um2 of scan increment, so the die
-utilization is 59.7%, above the bound of section 1.5. Between the macro
-columns and their channels the datapath has a band 60.2 um wide.
+The first synthesis gave 39,748 cells and 3,841 flops. The timing fixes of
+the tap accumulate, the filter and the multipliers added the rest, and the
+outline was derived again from the present figures.
 
 2.2 Macros
 -------------------------------------------------------------------------------
@@ -176,24 +176,24 @@ north  0.42 - 0.96  cfg_enable, cfg_adapt, cfg_nco_step, cfg_mu, cfg_epsilon,
 3.1 Outline
 -------------------------------------------------------------------------------
 
-The outline follows from the first synthesis as shown in the following table.
+The outline follows from the present synthesis as shown in the following
+table.
 
 ================================= ============ ===============================
 Item                              Value        Note
 ================================= ============ ===============================
-cells after synthesis             9,687        735 flops, no clock gate
-standard cell area                1,248.5 um2  LVT, before scan
-scan flop increment               53.6 um2     735 x 0.0729 um2
+cells after synthesis             10,855       772 flops, no clock gate
+standard cell area                1,235.5 um2  LVT and SLVT, before scan
+scan flop increment               56.3 um2     772 x 0.0729 um2
 macro area                        351.1 um2    8.36 x 42 um
-area at 53%                       3,119.2 um2  die area
-width at 136.08 um                22.92 um     before rounding
-outline width                     23.328 um    54 grid steps
-core                              21.168 um    by 133.92 um
+area at 53%                       3,099.8 um2  die area
+width at 146.88 um                21.10 um     before rounding
+outline width                     21.168 um    49 grid steps
+die utilization                   52.8%        of 3,109.2 um2
 ================================= ============ ===============================
 
-The present synthesis holds 772 flops and gives 1,235.5 um2 of standard
-cells, so the die utilization is 51.8%. Its rows are short enough that the
-end caps alone keep every cell within the tap distance.
+Its rows are short enough that the end caps alone keep every cell within the
+tap distance.
 
 3.2 Macro
 -------------------------------------------------------------------------------

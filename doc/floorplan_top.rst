@@ -6,9 +6,8 @@ The top places the reference partition and four copies of the canceller
 slice in one row across the die, with the top's own logic around them. The
 south corridor holds the reference bus stations and the receive staging, the
 north corridor the cancelled staging and the residual stations, and the east
-region the AXI4-Lite slave, the register file, the monitors, the reset
-synchronizers and the AXI clock gate, fenced together with their fan-in
-logic. The partitions are read as abstracts written from their latest placed
+region the AXI4-Lite slave, the register file, the reset synchronizers and
+the AXI clock gate, with room for the monitors. The partitions are read as abstracts written from their latest placed
 databases, or as placeholders of the same outline and pin sides where a
 partition has not been placed yet.
 
@@ -47,27 +46,27 @@ The die is then
 * width = 6.048 + W_ref + 10.368 + 4 W_slice + 3 x 9.936 + 28.512
 * height = 6.480 + H + 7.560, with H the common partition height
 
-The partition settings give W_ref = 23.328, W_slice = 89.856 and H = 136.08,
-so the die is 457.488 x 150.120 um (3.05:1) with a slice pitch of 99.792 um.
+The partition settings give W_ref = 21.168, W_slice = 94.176 and H = 146.88,
+so the die is 472.608 x 160.920 um (2.94:1) with a slice pitch of 104.112 um.
 The floorplan script reads the widths and the height from the partition LEF,
-so the die follows the partitions without a change to the script. The placed
-partition databases that the views are written from still carry the earlier
-outlines (26.352 x 118.8 and 102.816 x 118.8 um), which give a die of
-512.352 x 132.840 um (3.86:1) until the partitions are placed again.
+so the die follows the partitions without a change to the script.
 
 1.3 East region
 -------------------------------------------------------------------------------
 
-The east region holds the register file, the four residual monitors, the two
-reset synchronizers and the AXI clock gate. These are fenced together with
-every gate in their fan-in cones, which synthesis gives as 2,067 registers
-and 12,941 gates of 2,050 um2. Scan replacement adds 0.073 um2 to each of the
-2,062 flops, and placement repair grew the fenced logic to about 2,240 um2
-in the runs so far. At a target use of 60% the fence must be 3,730 um2, or
-24.8 um across the 150.12 um height. The fence starts 0.27 um east of the last
-slice, and a strip of 2.16 um along the east edge stays outside it for the
-port buffers, so the region is 27.3 um wide, rounded up to 28.512 um (66 steps
-of 0.432 um). The fence is then 26.082 x 150.12 um (3,915 um2).
+The east region is sized for the register file, the four residual monitors,
+the two reset synchronizers and the AXI clock gate with their fan-in logic,
+which synthesis gives as 2,067 registers and 12,941 gates of 2,050 um2. Scan
+replacement and repair grow this to about 2,240 um2, so at a target use of
+60% the region needs 3,730 um2, or 24.8 um across the height. With a strip of
+2.16 um along the east edge for the port buffers the region is rounded up to
+28.512 um (66 steps of 0.432 um).
+
+The region is not fenced. A fence made the global placer diverge, and a
+second placement pass of the fenced cells alone left the residual stations
+and part of the monitors' fan-in up to 300 um away from them. The timing
+driven placer keeps the monitors next to the residual stations instead, most
+of them in the north corridor (section 7).
 
 2 Partitions
 ===============================================================================
@@ -78,11 +77,11 @@ table. All partitions are placed in orientation R0 and fixed.
 ============== ================= ========== ========== ================
 Instance       Master            x, um      y, um      Size, um
 ============== ================= ========== ========== ================
-u_reference    reference_path    6.048      6.480      23.328 x 136.08
-u_slice0       canceller_slice   39.744     6.480      89.856 x 136.08
-u_slice1       canceller_slice   139.536    6.480      89.856 x 136.08
-u_slice2       canceller_slice   239.328    6.480      89.856 x 136.08
-u_slice3       canceller_slice   339.120    6.480      89.856 x 136.08
+u_reference    reference_path    6.048      6.480      21.168 x 146.88
+u_slice0       canceller_slice   37.584     6.480      94.176 x 146.88
+u_slice1       canceller_slice   141.696    6.480      94.176 x 146.88
+u_slice2       canceller_slice   245.808    6.480      94.176 x 146.88
+u_slice3       canceller_slice   349.920    6.480      94.176 x 146.88
 ============== ================= ========== ========== ================
 
 3 Pins
@@ -150,24 +149,10 @@ in the corridors, the west margin and the east region, while repair and the
 clock tree can still put repeaters and buffers there. Well taps are placed
 every 25 um in the top's rows.
 
-The east fence is a region that holds the fenced cells. OpenROAD's global
-placer confines a region's cells only through a placement group, and with one
-it counted every partition as fixed area inside the fence and diverged.
-Global placement therefore runs in two passes at SS on the functional
-constraints:
+Global placement runs once, timing driven at SS on the functional
+constraints, at a density of 0.60.
 
-1. every cell, timing driven, at a density of 0.60
-2. the fenced cells alone, with the rest of the die blocked and the other
-   cells fixed, at 0.72 and up to an overflow of 0.3, below which this pass
-   diverged
-
-A third pass that placed the other cells again around the fixed fence also
-diverged, so the other cells keep their first-pass places. Legalization does
-not hold the fence, and the fence use is measured after it.
-
-Scan stitching, port buffering, repair and legalization follow. The residual
-stations are not fenced and keep their first-pass places, most of them in the
-north corridor.
+Scan stitching, port buffering, repair and legalization follow.
 
 6 Scan
 ===============================================================================
@@ -219,54 +204,46 @@ clock-to-output of 200 ps.
 8 Placed results
 ===============================================================================
 
-The results below come from the placed top at SS (0.63 V, 100 C) with ideal
-clocks and wire parasitics estimated from placement. The partitions are read
-through views of their placed databases, which still have the earlier
-outlines, so the die is 512.352 x 132.840 um.
+The results below come from run P11, the placed top at SS (0.63 V, 100 C)
+with ideal clocks and wire parasitics estimated from placement. The
+partitions are read through views of their placed databases (runs P09 and
+P10), and the die is 472.608 x 160.920 um.
 
 The worst setup slack of each interface in the functional mode is given in
-the following table.
+the following table. No path of the functional or the shift mode fails.
 
 ====================== =========== ==============================================
 Interface              Slack, ps   Worst endpoint
 ====================== =========== ==============================================
-transmit input         408.5       u_reference/tx_valid
-receive input          377.4       receive staging of slice 1
-cancelled output       244.1       cancel1_data[19]
-AXI input              408.1       register file write data
-AXI output             494.1       axi_rdata[9]
-AXI clock enable       395.3       clock gate enable
-scan input             373.1       first top flop of chain 2
-scan output            197.0       scan_out[1]
-resets                 833.6       core synchronizer reset pin
-out of the reference   321.6       status station
-into the slices        537.4       u_slice3/cfg_nco_step[16]
-out of the slices      837.5       status station
-top registers          -365.7      monitor 0 power to register file
+transmit input         408.0       u_reference/tx_valid
+receive input          381.1       receive staging of slice 3
+cancelled output       203.9       cancel3_valid
+AXI input              619.2       register file write word
+AXI output             638.6       axi_rdata[10]
+AXI clock enable       403.3       clock gate enable
+scan input             333.4       station B3 scan input
+scan output            169.6       scan_out[1]
+resets                 863.9       core reset synchronizer
+reference bus          431.1       reference status station
+into the slices        550.2       u_slice2/rx_valid
+out of the slices      885.4       register file scan input
+top registers          193.4       monitor 0 power to register file
 ====================== =========== ==============================================
 
-The worst paths of the functional mode run from the residual stations, which
-keep their first-pass places in the north corridor, into their monitors in
-the fence (WNS -523.5 ps, TNS -173,992 ps), and from the monitors' power
-registers (clk_core) into the register file (clk_axi). The shift mode has no
-failing setup path.
-
-The use of each region is given in the following table. The east fence row
-counts the fenced cells only, and repair buffers are counted in their region.
+The use of each region is given in the following table. Repair buffers are
+counted in their region.
 
 ================ ======== =========== =========== ========
 Region           Cells    Used, um2   Area, um2   Use, %
 ================ ======== =========== =========== ========
-south corridor   1208     183.6       3135.3      5.9
-north corridor   4675     829.0       3657.8      22.7
-east region      13957    2029.8      3787.5      53.6
-west margin      913      29.0        718.5       4.0
-channels         4048     242.6       4772.9      5.1
-east fence                1745.0      3464.7      50.4
+south corridor   1115     159.5       2877.7      5.5
+north corridor   10300    1528.7      3357.4      45.5
+east region      5833     687.5       4588.2      15.0
+west margin      1121     35.1        888.3       4.0
+channels         4358     127.5       5901.1      2.2
 ================ ======== =========== =========== ========
 
-Of the 1,236 monitor cells that keep a name, 1,183 lie in the east region
-after legalization. Of the 132 residual station flops, 106 lie in the north
-corridor and 26 in the east region. The top holds 18,635 standard cells, of
-which 1,795 (9.6%) are SLVT. Each chain holds 704 to 715 of the top's flops
-and 4,719 to 4,743 cells in all.
+Of the 1,236 monitor cells that keep a name, 747 lie in the north corridor
+and 489 in the east region, and 99 of the 132 residual station flops lie in
+the north corridor. The top holds 15,313 standard cells, of which 11 (0.1%)
+are SLVT.

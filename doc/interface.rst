@@ -285,14 +285,15 @@ Item                                    Cycles
 ======================================= ======================================
 rst_core_n low, minimum                 8
 rst_axi_n low, minimum                  8 (four clk_axi edges)
-core reset release to first accepted rx 2 + 1 + 1 + 64 + 2 = 70, at most
-core reset release to first accepted tx 2 + 1 + 1 + 256 + 2 = 262, at most
+core reset release to first accepted rx 2 + 1 + 1 + 1 + 64 + 2 = 71, at most
+core reset release to first accepted tx 2 + 1 + 1 + 1 + 256 + 2 = 263, at most
 AXI reset release to first AXI transfer 4 rising edges of clk_axi
-enable write response to first accepted rx  same as core reset release, 70
+enable write response to first accepted rx  same as core reset release, 71
 ======================================= ======================================
 
 The counts are made of the synchronizer, the reset or configuration station,
-one cycle for the unit's own control, the memory clear, and the input
+the partition's own reset or configuration input register, one cycle for the
+unit's own control, the memory clear, and the input
 registers. After an AXI reset the ready outputs rise with the third rising
 edge of clk_axi, so the first transfer is taken at the fourth.
 
@@ -305,7 +306,7 @@ Delay                                                      Cycles, at most
 AXI write response to its effect in the core datapath      24
 rst_core_n falling to all valid outputs low                6
 cancelled sample at the pin to its monitor sum             12
-REF_EN write response to the first accepted tx sample      262
+REF_EN write response to the first accepted tx sample      263
 ========================================================== ==================== Both resets together act as each alone, with the slave accepting
 its first transfer after its own synchronizer.
 

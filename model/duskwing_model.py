@@ -15,13 +15,13 @@ TX_TO_SLICE         = 14
 RX_TO_SLICE         = 2
 TX_SPACING          = 9
 RX_SPACING          = 36
-CORE_INIT_RX        = 70
-CORE_INIT_TX        = 262
-ENABLE_INIT_RX      = 70
+CORE_INIT_RX        = 71
+CORE_INIT_TX        = 263
+ENABLE_INIT_RX      = 71
 
 # The interface gives no enable time for the reference path. The core reset
 # figure is taken, since both are made of the same stations and clear.
-ENABLE_INIT_TX      = 262
+ENABLE_INIT_TX      = 263
 AXI_RESET_EDGES     = 4
 RESET_MIN_CORE      = 8
 RESET_MIN_AXI       = 8

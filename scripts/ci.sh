@@ -40,7 +40,7 @@ signoff_step() {
 # Function
 # ==============================================================================
 
-signoff_step duskwing_function        signoff/duskwing.toml        --only lock,design,bench,mutants
+signoff_step duskwing_function        signoff/duskwing.toml        --only lock,design,bench,coverage,mutants
 signoff_step reference_path_function  signoff/reference_path.toml  --only lock,design,bench
 signoff_step canceller_slice_function signoff/canceller_slice.toml --only lock,design,bench
 step model_selftest python3 model/selftest.py

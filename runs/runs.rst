@@ -1,0 +1,29 @@
+===============================================================================
+Duskwing runs
+===============================================================================
+
+Every run that decided something is listed in the following table. All
+figures are placed figures at SS (0.63 V, 100 C) with 5% OCV, 27 ps setup
+uncertainty and ideal clocks, from the flow's own report of each run. No run
+has reached the clock tree, so hold, global-route overflow and DRC are not
+measured yet (n/m).
+
+==== ================ ========= ========== ============ ===== ======== ===== ============
+Run  Level            Stage     WNS (ps)   TNS (ps)     Hold  Overflow DRC   Cell area um2
+==== ================ ========= ========== ============ ===== ======== ===== ============
+P01  canceller_slice  placement -694.1     -286,829.2   n/m   n/m      n/m   6,432.0
+P02  canceller_slice  placement -163.2     -57,129.5    n/m   n/m      n/m   6,326.9
+P03  reference_path   placement -98.2      -2,459.5     n/m   n/m      n/m   1,572.9
+P04  duskwing         placement -149.0     n/r          n/m   n/m      n/m   n/r
+P05  reference_path   placement -4.3       -22.4        n/m   n/m      n/m   1,348.7
+P06  canceller_slice  placement -85.7      -16,797.7    n/m   n/m      n/m   6,850.4
+P07  canceller_slice  placement -3.0       -15.1        n/m   n/m      n/m   6,497.4
+P08  duskwing         placement -523.5     -173,992     n/m   n/m      n/m   n/r
+P09  canceller_slice  placement -1.4       -3.5         n/m   n/m      n/m   6,517.2
+P10  reference_path   placement +4.6       0.0          n/m   n/m      n/m   1,294.5
+P11  duskwing         placement +169.6     0.0          n/m   n/m      n/m   2,538.3
+==== ================ ========= ========== ============ ===== ======== ===== ============
+
+n/r: not recorded by that run's report. The records below give the cause and
+the fix of each step. P09, P10 and P11 are the runs of the figures in the
+README.
