@@ -95,19 +95,22 @@ if {"FF" in $corners} {
   repair_timing -hold -hold_margin 6 -max_buffer_percent 2 -max_utilization 90
 
   # The repair can leave a few endpoints (RSZ-0064), as it left three of the
-  # slice's configuration inputs at -0.3 ps (run P22). Each gets a buffer
-  # ahead of its data pin, where setup has room for it. The pins are listed
-  # before the netlist changes, and the buffer is made in the database, since
-  # insert_buffer crashed on them.
+  # slice's configuration inputs at -0.3 ps in sign-off (run P22). Each
+  # endpoint within 1 ps of a miss gets a buffer ahead of its data pin, where
+  # setup keeps 22 ps for it, about a BUFx2 at SS. Sign-off read those three
+  # 0.25 to 0.4 ps below this session, which saw only one under zero, and
+  # their setup slack was 24 ps, under the first guard of 40 ps (run P22c).
+  # The pins are listed before the netlist changes, and the buffer is made in
+  # the database, since insert_buffer crashed on them.
   set left {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay min -group_path_count 50 -slack_max 1] {
     lappend left [get_full_name [$end pin]]
   }
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set added 0
   foreach name $left {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 40} continue
+    if {[get_property $pin slack_max] < 22} continue
     set iterm  [sta::sta_to_db_pin $pin]
     set net    [$iterm getNet]
     set buffer [odb::dbInst_create $block $buffer_master eco_hold_${round}_$added]

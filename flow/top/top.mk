@@ -36,18 +36,10 @@ duskwing_VIEW_LIBS_FF := $(duskwing_LIBS_FF)
 duskwing_ROUTING_TOP  := M7
 duskwing_ROUTE_THREADS := 8
 
-# With both corners loaded, clk_axi's latency mixes the corners, so the top
-# repairs timing one corner a session: after its tree, and after routing in
-# two incremental rounds, setup and slew at SS, then hold at FF. Each round
-# routes again only the nets that it changes; rerouting 8,785 nets after a
-# repair on the routed top lost 228 ps in the congested corridors (P20).
-# Global route repairs slew and capacitance only.
-# In P25 the first round changed 239 cells, and its detailed route of the
-# 473 nets began again from 11,854 faults, as long as a full route. The
-# rounds stay off until the repair after the tree leaves less to them.
-duskwing_GRT_REPAIR       := 0
-duskwing_ECO_REPAIR       := 0
-duskwing_ECO_ROUND_REPAIR := 0
+# The top's global route and post-route ECO have scripts of their own
+# (flow/top/global_route.tcl, flow/top/eco_route.tcl), and its own ECO after
+# routing stays off: it routed the whole top again (P20).
+duskwing_ECO_REPAIR := 0
 
 duskwing_VIEW_LIBS_TT := $(foreach partition,$(TOP_PARTITIONS),$(call partition_view,$(partition),.TT.lib))
 
@@ -178,13 +170,28 @@ $(DUSKWING)/4_cts.odb: $(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/stamps/cts.sha
 	  INPUT=4_3_setup.odb OUTPUT=4_cts.odb openroad -no_splash -no_init -exit flow/top/cts_repair.tcl)
 
 # ============================================================================
-# Post-route rounds
+# Global route
 # ============================================================================
 
-duskwing_ROUND = $(level_environment) THREADS=$(duskwing_ROUTE_THREADS) ECO_REPAIR=$(duskwing_ECO_ROUND_REPAIR) \
-  openroad -no_splash -no_init -exit flow/eco_round.tcl
+$(DUSKWING)/stamps/global_route.sha: $(BUILD_ROOT)/%/stamps/global_route.sha: $(BUILD_ROOT)/%/4_cts.odb FORCE
+	$(call stamp,$< flow/top/global_route.tcl $(FLOW_SCRIPTS) constraints/duskwing.func.sdc,)
+
+$(DUSKWING)/5_1_grt.odb: $(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/stamps/global_route.sha
+	$(call run,5_1_global_route,$(level_environment) THREADS=$(duskwing_ROUTE_THREADS) \
+	  openroad -no_splash -no_init -exit flow/top/global_route.tcl)
+
+# ============================================================================
+# Post-route ECO
+# ============================================================================
+
+# Threshold swaps for setup at SS, which keep the routing, then buffers for
+# hold at FF on the data pins that miss, with only their nets routed again.
+duskwing_ECO = $(level_environment) THREADS=$(duskwing_ROUTE_THREADS) \
+  openroad -no_splash -no_init -exit flow/top/eco_route.tcl
+
+$(DUSKWING)/stamps/eco_round.sha: $(BUILD_ROOT)/%/stamps/eco_round.sha: $(BUILD_ROOT)/%/5_3_eco.odb FORCE
+	$(call stamp,$< flow/top/eco_route.tcl $(FLOW_SCRIPTS) constraints/duskwing.func.sdc,)
 
 $(DUSKWING)/5_4_eco.odb: $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/eco_round.sha
-	$(call run,5_4_eco_setup,ECO_CORNERS=SS ECO_FROM=5_3_eco ECO_ROUND=5_4_setup ECO_EXTRACT=1 $(duskwing_ROUND))
-	$(call run,5_5_eco_hold,ECO_CORNERS=FF ECO_FROM=5_4_setup ECO_ROUND=5_4_eco ECO_EXTRACT=0 $(duskwing_ROUND))
-	@touch $@
+	$(call run,5_4_eco_setup,STEP=setup INPUT=5_3_eco OUTPUT=5_4_setup $(duskwing_ECO))
+	$(call run,5_5_eco_hold,STEP=hold INPUT=5_4_setup OUTPUT=5_4_eco $(duskwing_ECO))

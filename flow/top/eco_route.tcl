@@ -1,0 +1,225 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl : top post-route ECO, threshold swaps and hold buffers
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+
+# The setup step swaps cells on failing paths to SLVT, which keeps every
+# pin and wire, and writes each endpoint's slack at SS. The hold step then
+# buffers the data pin of each endpoint that misses hold at FF, where that
+# slack has room. Each step loads one corner, since with both loaded
+# clk_axi's latency mixes them. The repair commands were not used: in P25 a
+# round of them changed 239 cells and the router began the 473 nets again
+# from 11,854 faults, which took as long as a full route.
+set step   $::env(STEP)
+set corner [expr {$step eq "setup" ? "SS" : "FF"}]
+set build  $::env(BUILD)
+set reports $build/reports
+
+read_db $build/$::env(INPUT).odb
+read_corners $corner
+set ::clock_tree_built 1
+set_wire_models
+set_cell_choice
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The parasitics come before the constraints, whose port budgets pick their
+# reference register from the clock arrivals that they give
+read_spef $build/5_3_eco.spef
+read_constraints func
+unset_case_analysis [get_ports scan_en]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+proc pin_name {pin} {
+  get_full_name $pin
+}
+
+# ============================================================================
+# Setup: threshold swaps
+# ============================================================================
+
+if {$step eq "setup"} {
+  set margin 5.0
+  set swaps  0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin]
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin  [get_property $point pin]
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [$pin is_top_level_port]} continue
+        set cell [get_property $inst ref_name]
+        if {![regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_SL} faster]} continue
+        if {[llength [get_lib_cells -quiet */$faster]] == 0} continue
+        replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+        incr swaps
+        incr changed
+      }
+    }
+    puts "eco setup pass $pass: [llength $paths] paths under $margin ps, $changed cells swapped"
+    if {!$changed} break
+  }
+  puts "eco setup: $swaps cells swapped to SLVT"
+  report_wns -digits 1
+  report_tns -digits 1
+
+  # Setup slack of every endpoint, for the hold step's guard
+  set channel [open $reports/5_4_setup_slack.txt w]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    puts $channel [format "%s %.2f" [pin_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $channel
+
+  write_db $build/$::env(OUTPUT).odb
+  exit
+}
+
+# ============================================================================
+# Hold: buffers ahead of data pins
+# ============================================================================
+
+# A BUFx2 adds about 10 ps at FF and at most 25 ps at SS on a short net.
+# Each endpoint is lifted to the margin, which covers the difference
+# between this extraction and sign-off's.
+set margin       5.0
+set buffer_fast  10.0
+set buffer_slow  25.0
+set setup_guard  10.0
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+set setup_slack [dict create]
+set channel [open $reports/5_4_setup_slack.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  dict set setup_slack [lindex $line 0] [lindex $line 1]
+}
+close $channel
+
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+  lappend endpoints [list [pin_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+# The cells and connections before the change, to find the nets to route
+array set cell_before {}
+foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set added   0
+set skipped {}
+set changed [dict create]
+foreach entry $endpoints {
+  lassign $entry name slack
+  set count [expr {int(ceil(($margin - $slack) / $buffer_fast))}]
+  set room  [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : "none"}]
+  set pin   [get_pins -quiet $name]
+  if {$pin eq "" || $room eq "none" || $room - $count * $buffer_slow < $setup_guard} {
+    lappend skipped [format "%s hold %.1f setup %s" $name $slack $room]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net   [$iterm getNet]
+  dict set changed [$net getName] $net
+  $iterm disconnect
+  set feed $net
+  set box [$iterm getBBox]
+  set x   [$box xCenter]
+  set y   [$box yCenter]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $buffer_master eco_hold_$added]
+    set output [odb::dbNet_create $block eco_hold_${added}_net]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set changed [$output getName] $output
+    set feed $output
+    incr added
+  }
+  $iterm connect $feed
+}
+global_connect
+puts "eco hold: [llength $endpoints] endpoints under $margin ps, $added buffers, [llength $skipped] left"
+foreach line $skipped {
+  puts "eco hold: left $line"
+}
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Only the new buffers move
+foreach inst [$block getInsts] {
+  if {[info exists cell_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ============================================================================
+# Route the changed nets
+# ============================================================================
+
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco hold: [dict size $changed] nets to route again"
+
+if {[dict size $changed]} {
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6 0.0
+  set_global_routing_layer_adjustment M7 0.05
+  global_route -start_incremental
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $reports/5_5_hold_congestion.rpt
+
+  # Should a pin lack an access point, its net's wire is taken up as well
+  # and the route is run again
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $reports/5_5_hold_drc.rpt \
+        -or_seed 42 \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      error "detailed route of the hold ECO: $message"
+    }
+    set split [string last / $pin_name]
+    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "detailed route of the hold ECO: no cell for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "eco hold: $pin_name has no access point, route of [$net getName] taken up"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the hold ECO"
+  }
+}
+
+write_db $build/$::env(OUTPUT).odb
