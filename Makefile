@@ -277,11 +277,20 @@ final_odb      = $(foreach level,$(1),$(FINAL_ROOT)/$(level)/6_final.odb)
 measure_layout = @mkdir -p $(MEASURE_REPORTS); MEASURE_REPORTS=$(MEASURE_REPORTS) \
   openroad -python -no_init -no_splash -exit scripts/measure_layout.py $(1) $(call final_odb,$(2))
 
-.PHONY: flat-timing measure measure-slvt measure-utilization measure-channels measure-m7 measure-clocks
+.PHONY: flat-timing measure measure-slvt measure-utilization measure-channels measure-m7 measure-clocks ir-top
 
 flat-timing:
 	@FINAL_ROOT=$(FINAL_ROOT) REPORTS=$(BUILD_ROOT)/flat_timing MODES="$(FLAT_MODES)" \
 	  CORNERS="$(FLAT_CORNERS)" UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED) scripts/flat_timing.sh
+
+# The top's drop with each partition's power drawn along its supply straps,
+# as its rails draw it. Sign-off's own check draws each strap's current at
+# one node in its middle, which no partition does.
+SIGNOFF_ROOT ?= $(BUILD_ROOT)/signoff
+
+ir-top:
+	$(PYTHON_EXE) scripts/ir_top.py --odb $(FINAL_ROOT)/duskwing/6_final.odb --signoff $(SIGNOFF_ROOT) \
+	  --view-libs $(duskwing_VIEW_LIBS_TT) --reports $(BUILD_ROOT)/ir_top
 
 measure:
 	@$(MAKE) --no-print-directory -k measure-slvt measure-utilization measure-channels \

@@ -52,6 +52,7 @@ step four_state   scripts/four_state.sh
 step scan_shift   make scan-shift
 step latency      make latency
 step flat_timing  make flat-timing
+step ir_top       make ir-top
 step measurements make measure
 
 echo "signoff: $failed steps failed" | tee -a $summary

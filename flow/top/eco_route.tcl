@@ -206,7 +206,11 @@ if {[dict size $changed]} {
       error "detailed route of the hold ECO: $message"
     }
     set split [string last / $pin_name]
-    set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$split - 1}]]]]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "detailed route of the hold ECO: no cell for $pin_name"
     }

@@ -10,7 +10,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--reports", required=True)
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--volts", type=float, default=0.7)
+parser.add_argument("--limit", type=float, help="largest drop allowed on any rail, in percent")
+parser.add_argument("--partition-drop", type=float, default=0.0,
+                    help="the worst partition's own drop, in percent, for the sum over the levels")
+parser.add_argument("--sum-limit", type=float, help="largest sum of the two levels' drops, in percent")
 args = parser.parse_args()
+worst_drop = None
 
 outlines = {}
 with open(f"{args.reports}/partitions.txt") as handle:
@@ -48,6 +53,10 @@ for net in args.nets:
             group = "partitions" if owner(row["Instance"]) else "top cells"
             if drop > worst.get(group, (-1.0,))[0]:
                 worst[group] = (drop, row["Instance"], row["X location"], row["Y location"])
+    if not worst:
+        raise SystemExit(f"{net}: no node in {args.reports}/{net}.voltage.csv")
+    rail_drop = max(drop for drop, *_ in worst.values())
+    worst_drop = max(worst_drop or 0.0, rail_drop)
     for group, (drop, instance, x, y) in sorted(worst.items(), key=lambda item: -item[1][0]):
         print(f"  drop, {group:10s} {drop * 1e3:7.3f} mV {100 * drop / args.volts:6.3f} %  "
               f"{instance} ({x}, {y})")
@@ -81,3 +90,16 @@ for net in args.nets:
         total = sum(current for current, _, _ in currents)
         print(f"  stacks, {group:11s} {len(currents):5d}, mean {total / len(currents) * 1e3:6.3f} mA, "
               f"worst {amperes * 1e3:6.3f} mA at ({x}, {y})")
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if args.limit is not None:
+    top = 100 * worst_drop / args.volts
+    total = top + args.partition_drop
+    failed = top > args.limit or (args.sum_limit is not None and total > args.sum_limit)
+    print(f"ir: top {top:.3f} % against {args.limit} %, with the worst partition's "
+          f"{args.partition_drop:.3f} % {total:.3f} % against {args.sum_limit} %: {'FAIL' if failed else 'PASS'}")
+    if failed:
+        raise SystemExit(1)
