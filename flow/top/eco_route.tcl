@@ -21,7 +21,11 @@ read_corners $corner
 set ::clock_tree_built 1
 set_wire_models
 set_cell_choice
-set_routing_layers -signal M2-M7 -clock M4-M7
+# The layers of the detailed route stage. A trial on P25's database, whose
+# clock wires lie on M2 and M3, with clock nets held to M4 and up here, left
+# 128 faults after 64 rounds, many of them between the tree's trunk nets and
+# the grid, which the ECO had not touched.
+set_layers
 
 # The parasitics come before the constraints, whose port budgets pick their
 # reference register from the clock arrivals that they give
