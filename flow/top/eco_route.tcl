@@ -89,6 +89,12 @@ if {$step eq "setup"} {
 # Hold: buffers ahead of data pins
 # ============================================================================
 
+if {!$::env(HOLD_ECO)} {
+  puts "eco hold: turned off, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+  write_db $build/$::env(OUTPUT).odb
+  exit
+}
+
 # A BUFx2 adds about 10 ps at FF and at most 25 ps at SS on a short net.
 # Each endpoint is lifted to the margin, which covers the difference
 # between this extraction and sign-off's.
