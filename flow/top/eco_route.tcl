@@ -122,6 +122,12 @@ foreach inst [$block getInsts] {
   set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The router tracks the nets that change from here on
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.0
+set_global_routing_layer_adjustment M7 0.05
+global_route -start_incremental
+
 set added   0
 set skipped {}
 set changed [dict create]
@@ -192,10 +198,6 @@ dict for {name net} $changed {
 puts "eco hold: [dict size $changed] nets to route again"
 
 if {[dict size $changed]} {
-  set_global_routing_layer_adjustment M2-M5 0.25
-  set_global_routing_layer_adjustment M6 0.0
-  set_global_routing_layer_adjustment M7 0.05
-  global_route -start_incremental
   global_route -end_incremental -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $reports/5_5_hold_congestion.rpt
 
@@ -231,7 +233,7 @@ if {[dict size $changed]} {
       odb::dbWire_destroy $wire
     }
   }
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     error "the design has unrouted nets after the hold ECO"
   }
 }
