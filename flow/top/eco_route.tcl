@@ -1,18 +1,19 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl : top post-route ECO, threshold swaps and hold buffers
+# eco_route.tcl : top post-route ECO for setup, slew and hold
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
 
 # The setup step swaps cells on failing paths to SLVT, which keeps every
-# pin and wire, and writes each endpoint's slack at SS. The hold step then
-# buffers the data pin of each endpoint that misses hold at FF, where that
-# slack has room. Each step loads one corner, since with both loaded
-# clk_axi's latency mixes them. The repair commands were not used: in P25 a
-# round of them changed 239 cells and the router began the 473 nets again
-# from 11,854 faults, which took as long as a full route.
+# pin and wire, and writes each endpoint's slack at SS. The slew step
+# repairs slew and capacitance at SS. The hold step then buffers the data
+# pin of each endpoint that misses hold at FF, where that slack has room.
+# Each step loads one corner, since with both loaded clk_axi's latency mixes
+# them, and routes again only the nets that it changes. In P25 a round of
+# the repair commands changed 239 cells and the router began the 473 nets
+# again from 11,854 faults, which took as long as a full route.
 set step   $::env(STEP)
-set corner [expr {$step eq "setup" ? "SS" : "FF"}]
+set corner [expr {$step eq "hold" ? "FF" : "SS"}]
 set build  $::env(BUILD)
 set reports $build/reports
 
@@ -29,7 +30,7 @@ set_layers
 
 # The parasitics come before the constraints, whose port budgets pick their
 # reference register from the clock arrivals that they give
-read_spef $build/5_3_eco.spef
+read_spef $build/$::env(SPEF).spef
 read_constraints func
 unset_case_analysis [get_ports scan_en]
 
@@ -42,6 +43,137 @@ report_worst_slack -min -digits 1
 
 proc pin_name {pin} {
   get_full_name $pin
+}
+
+# ============================================================================
+# Changes and their route
+# ============================================================================
+
+# Cells and connections before a change
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc take_snapshot {} {
+  global block cell_before pins_before
+  array unset cell_before
+  array unset pins_before
+  foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      set pins_before([$net getName]) [net_pins $net]
+    }
+  }
+}
+
+# New and resized cells are legalized around the others
+proc legalize_changes {} {
+  global block cell_before
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# A net is routed again when a pin joined or left it, or when one of its
+# cells is new, resized or moved
+proc route_changes {tag} {
+  global block cell_before pins_before reports
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[info exists cell_before($name)] && $cell_before($name) eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  puts "eco $tag: [dict size $changed] nets to route again"
+  if {![dict size $changed]} {
+    return
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $reports/eco_${tag}_congestion.rpt
+
+  # Should a pin lack an access point, its net's wire is taken up as well
+  # and the route is run again
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $reports/eco_${tag}_drc.rpt \
+        -or_seed 42 \
+        -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+      error "detailed route of the $tag ECO: $message"
+    }
+    set split [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route of the $tag ECO: no cell for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "eco $tag: $pin_name has no access point, route of [$net getName] taken up"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {![design_is_routed -verbose]} {
+    error "the design has unrouted nets after the $tag ECO"
+  }
+}
+
+# The router tracks the nets that change from here on
+proc start_changes {} {
+  take_snapshot
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6 0.0
+  set_global_routing_layer_adjustment M7 0.05
+  global_route -start_incremental
 }
 
 # ============================================================================
@@ -86,6 +218,27 @@ if {$step eq "setup"} {
 }
 
 # ============================================================================
+# Slew: repair on the routed wires
+# ============================================================================
+
+# Global route repaired slew with a margin of 20%, and P26's long
+# configuration nets still read up to 441 ps at SS after routing.
+if {$step eq "slew"} {
+  start_changes
+  puts "eco slew: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance faults"
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
+  legalize_changes
+  route_changes slew
+  write_db $build/$::env(OUTPUT).odb
+
+  # Parasitics for the hold step, taken after the database is written
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$::env(OUTPUT).spef
+  exit
+}
+
+# ============================================================================
 # Hold: buffers ahead of data pins
 # ============================================================================
 
@@ -116,21 +269,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint
   lappend endpoints [list [pin_name [get_property $path endpoint]] [get_property $path slack]]
 }
 
-# The cells and connections before the change, to find the nets to route
-array set cell_before {}
-foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# The router tracks the nets that change from here on
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6 0.0
-set_global_routing_layer_adjustment M7 0.05
-global_route -start_incremental
-
+start_changes
 set added   0
 set skipped {}
-set changed [dict create]
 foreach entry $endpoints {
   lassign $entry name slack
   set count [expr {int(ceil(($margin - $slack) / $buffer_fast))}]
@@ -141,10 +282,8 @@ foreach entry $endpoints {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  set net   [$iterm getNet]
-  dict set changed [$net getName] $net
+  set feed  [$iterm getNet]
   $iterm disconnect
-  set feed $net
   set box [$iterm getBBox]
   set x   [$box xCenter]
   set y   [$box yCenter]
@@ -155,7 +294,6 @@ foreach entry $endpoints {
     [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    dict set changed [$output getName] $output
     set feed $output
     incr added
   }
@@ -167,75 +305,6 @@ foreach line $skipped {
   puts "eco hold: left $line"
 }
 
-# ============================================================================
-# Legalization
-# ============================================================================
-
-# Only the new buffers move
-foreach inst [$block getInsts] {
-  if {[info exists cell_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# ============================================================================
-# Route the changed nets
-# ============================================================================
-
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco hold: [dict size $changed] nets to route again"
-
-if {[dict size $changed]} {
-  global_route -end_incremental -congestion_iterations 10 -allow_congestion \
-    -congestion_report_file $reports/5_5_hold_congestion.rpt
-
-  # Should a pin lack an access point, its net's wire is taken up as well
-  # and the route is run again
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -output_drc $reports/5_5_hold_drc.rpt \
-        -or_seed 42 \
-        -droute_end_iter 64 \
-        -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-      error "detailed route of the hold ECO: $message"
-    }
-    set split [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed route of the hold ECO: no cell for $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "eco hold: $pin_name has no access point, route of [$net getName] taken up"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  if {![design_is_routed -verbose]} {
-    error "the design has unrouted nets after the hold ECO"
-  }
-}
-
+legalize_changes
+route_changes hold
 write_db $build/$::env(OUTPUT).odb
