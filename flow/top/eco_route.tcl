@@ -7,13 +7,14 @@ source flow/platform.tcl
 # The setup step swaps cells on failing paths to SLVT, which keeps every
 # pin and wire, and writes each endpoint's slack at SS. The slew step
 # repairs slew and capacitance at SS. The hold step then buffers the data
-# pin of each endpoint that misses hold at FF, where that slack has room.
+# pin of each endpoint that misses hold at FF in either mode, where that
+# slack has room. The shift step lists the shift mode's misses for it.
 # Each step loads one corner, since with both loaded clk_axi's latency mixes
 # them, and routes again only the nets that it changes. In P25 a round of
 # the repair commands changed 239 cells and the router began the 473 nets
 # again from 11,854 faults, which took as long as a full route.
 set step   $::env(STEP)
-set corner [expr {$step eq "hold" ? "FF" : "SS"}]
+set corner [expr {$step in {shift hold} ? "FF" : "SS"}]
 set build  $::env(BUILD)
 set reports $build/reports
 
@@ -31,8 +32,13 @@ set_layers
 # The parasitics come before the constraints, whose port budgets pick their
 # reference register from the clock arrivals that they give
 read_spef $build/$::env(SPEF).spef
-read_constraints func
-unset_case_analysis [get_ports scan_en]
+if {$step eq "shift"} {
+  read_constraints shift
+  time_shift_through_gates
+} else {
+  read_constraints func
+  unset_case_analysis [get_ports scan_en]
+}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -239,6 +245,25 @@ if {$step eq "slew"} {
 }
 
 # ============================================================================
+# Shift: hold misses of the shift mode
+# ============================================================================
+
+# In shift the AXI inputs are timed from the mean arrival of every register,
+# and the AXI registers' clock comes about 23 ps after it at FF (P26), so
+# their hold misses there and not in the functional mode. Paths from
+# scan_en are left out: sign-off holds it constant in shift, and only this
+# session times it, from the timing that time_shift_through_gates gives it.
+if {$step eq "shift"} {
+  set channel [open $reports/5_4_shift_hold.txt w]
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 5.0] {
+    if {[get_full_name [get_property $path startpoint]] eq "scan_en"} continue
+    puts $channel [format "%s %.2f" [pin_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $channel
+  exit
+}
+
+# ============================================================================
 # Hold: buffers ahead of data pins
 # ============================================================================
 
@@ -264,9 +289,22 @@ foreach line [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-set endpoints {}
+# The worst of each endpoint's slack in the two modes
+set hold_slack [dict create]
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
-  lappend endpoints [list [pin_name [get_property $path endpoint]] [get_property $path slack]]
+  dict set hold_slack [pin_name [get_property $path endpoint]] [get_property $path slack]
+}
+set channel [open $reports/5_4_shift_hold.txt]
+foreach line [split [string trim [read $channel]] "\n"] {
+  lassign $line name slack
+  if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
+    dict set hold_slack $name $slack
+  }
+}
+close $channel
+set endpoints {}
+dict for {name slack} $hold_slack {
+  lappend endpoints [list $name $slack]
 }
 
 start_changes
