@@ -60,7 +60,8 @@ S3   two lanes need 72 history bits per cycle from    serious  the lane count is
 S4   clears after release were counted in the         serious  initialization times stated apart from the   core_reset, reset_sweep
      minimum reset length; early samples were lost             minimum lengths; samples ignored until then
 S5   the top's drop analysis had no load for the      serious  each partition's supply pins carry its own   the top's ir check in
-     partitions                                                run's power                                   sign-off, run P25
+     partitions                                                run's power                                   sign-off, make ir-top,
+                                                                                                             run P26
 S6   slice state after a disable or AXI reset was     serious  a disable drops the frame and pending        axi_reset, config
      open                                                      update; an enable clears the memories
 ==== ================================================ ======== =========================================== ==========================

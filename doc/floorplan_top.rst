@@ -121,6 +121,12 @@ around every M7 shape of the grid's via stacks, so the blockages cover 26.3%
 of the layer's area while every third track stays reserved between the
 stacks.
 
+Clock nets route on M4 to M7 only. The tree is balanced on clock wires
+estimated on M5, and on M2 and M3, at about twice M5's resistance, the
+clock gate's branches reached the gated registers 53 ps after the others at
+FF, where 15 ps had been estimated (run P25; 23 ps in run P26 with the
+rule).
+
 4.2 Grid
 -------------------------------------------------------------------------------
 
