@@ -6,9 +6,9 @@ The top carries six kinds of bus between its pins, its own registers and the
 five partitions. Every partition port is driven straight from a register or
 feeds a register through repeaters only, and every station is a plain
 register on ``clk_core``. This document gives each bus as it stands in the
-routed top of run P25, with the latency measured per slice by the latency
-simulation (``make latency``) on RTL and on the final netlists of P17, P18
-and P19.
+routed top of run P27, with the latency measured per slice by the latency
+simulation (``make latency``) on RTL and on the final netlists of P26's
+partitions and P27's top.
 
 1 Stations and latency
 ===============================================================================
@@ -33,8 +33,8 @@ monitor result 64    monitor k                    result_station[k] beside the  
 ============== ===== ============================ ================================== =========
 
 The measured latency of each path is given per slice in the following
-table. The RTL and the final netlists of P17, P18 and P19 gave the same
-figures.
+table. The RTL and the final netlists of P26 and P27 gave the same figures,
+as did those of P17 to P19 and of P22 and P25.
 
 =============================================== ======== ======== ======== ========
 Path                                            Slice 0  Slice 1  Slice 2  Slice 3
@@ -56,9 +56,9 @@ short hop is padded with hold buffers and is never removed.
 The partitions own M1 to M5 over their outlines, so the top's buses cross
 them on M6 (east-west) and M7 (north-south), and run on M2 to M5 only in the
 corridors and channels. M7 carries no signal inside its reserved bands
-(``make measure``, run P19: 2,462 of 7,385 tracks reserved, no shape
+(``make measure``, run P27: 2,462 of 7,385 tracks reserved, no shape
 inside). The following table gives, for each bus at the partition pins of
-run P25, the routed wire length, its share by layer and the repeaters
+run P27, the routed wire length, its share by layer and the repeaters
 (buffers and inverters, hold buffers included) between each pin and the
 register at its far end. It was written by ``scripts/bus_report.py`` from
 the final database.
@@ -67,34 +67,34 @@ the final database.
 Bus                      Pins  Nets  Repeaters Length   M2   M3   M4   M5   M6   M7
                                                um       %    %    %    %    %    %
 ======================== ===== ===== ========= ======== ==== ==== ==== ==== ==== ====
-cancelled 0                 33    71        38      181    8   37   24   26    1    5
-cancelled 1                 33    41         8      139    4   28    6   45    3   15
-cancelled 2                 33    54        21      171    6   26    9   34   12   13
-cancelled 3                 33    58        25      135    7   37    4   50    1    0
-configuration and status   348   964       616   49,453   13    7   22    5   40   13
-receive 0                   33    67        34      206   25   52   15    8    0    0
-receive 1                   33    67        34      257   22   43   32    3    0    0
-receive 2                   33    68        35      398   43   31   24    2    0    0
-receive 3                   33    70        37      250   40   44   12    4    0    0
-reference 0                 33    67        34      196   23   48   18   11    0    0
-reference 1                 33    66        33      203   26   51   15    7    0    0
-reference 2                 33    66        33      216   35   49   11    5    0    0
-reference 3                 33    67        34    2,382   61    5   34    1    0    0
-reference out               33    47        14      191    7   33   37   24    0    0
-reset                        5    15        10       34   45   45    4    6    0    0
-scan                        45   192       167   19,551   26   25   22    8   12    7
-transmit                    33    98        65      288    5   29   66    0    0    0
+cancelled 0                 33   101        68      206   17   45   23   12    1    2
+cancelled 1                 33   130        97      155   19   60    3   15    1    2
+cancelled 2                 33   111        78      160   20   58    6   12    0    3
+cancelled 3                 33    89        56      138   12   61    3   23    0    0
+configuration and status   348   896       548   12,335   15    8   17   10   37   12
+receive 0                   33    70        37      170   21   70    2    7    0    0
+receive 1                   33    70        37      186   29   62    2    7    0    0
+receive 2                   33    66        33      197   34   56    2    8    0    0
+receive 3                   33    66        33      193   20   72    3    4    0    0
+reference 0                 33    66        33      159   17   71    3    9    0    0
+reference 1                 33    68        35      158   17   73    4    7    0    0
+reference 2                 33    66        33      156   16   72    3    8    0    0
+reference 3                 33    66        33      158   16   71    4    9    0    0
+reference out               33    33         0      199    4   38   42   16    0    0
+reset                        5    10         5       35   42   54    1    4    0    0
+scan                        45   196       171   17,888   30   23   18   10   14    6
+transmit                    33   134       101      286   62   32    6    0    0    0
 ======================== ===== ===== ========= ======== ==== ==== ==== ==== ==== ====
 
 The configuration bus runs the length of the die from the register file in
-the east region, 40% of it on M6 over the slices, and carries most of the
-repeaters. Reference 3 still has ten times the wire of the other slices'
-reference hops (2,382 um in P25, 3,083 um in P19). In P19 its station sat
-under the third slice. In P25 the station stood under its own pins, but the
-inverter after each QN-only station flop had stayed where the placer first
-put the flop, 35 um west in the channel, so every bit ran there and back.
-The flow now moves that inverter with its station; no top has been run
-with it yet. Global route ended with 147 overflows in P25 (882 in P19), and
+the east region, 37% of it on M6 over the slices, and carries most of the
+repeaters. Its wire fell from 49,453 um in P25 to 12,335 um in P27, a
+change whose cause has not been traced net by net. Reference 3's wire fell
+from 2,382 um to 158 um, equal to the other slices' reference hops. In P25
+the inverter after each QN-only station flop had stayed where the placer
+first put the flop, 35 um west in the channel, so every bit ran there and
+back; the flow now moves it with its station.
+Global route ended with 60 overflows in P26 (147 in P25, 882 in P19), and
 the detailed router left no fault.
 
 3 Feedthroughs
