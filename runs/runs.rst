@@ -37,6 +37,9 @@ P22  canceller_slice  routed    +1.9       0.0          -0.3  0        0     6,7
 P23  duskwing         det route n/m        n/m          +10.0 241      0     n/m
 P24  duskwing         det route n/m        n/m          +10.0 151      0     n/m
 P25  duskwing         routed    -44.1      -80.4        -46.5 147      0     2,723.3
+P26  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
+P26  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
+P26  duskwing         routed    +52.4      0.0          -16.7 60       0     2,741.6
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -64,6 +67,11 @@ differs from P23 in its grid and was stopped in its first post-route round.
 P25 is P24 from the clock tree on, signed off with its post-route rounds
 off; its TNS is sign-off's sum over the failing setup endpoints.
 P22 to P25 have their record in p22_p25_closure.rst.
+
+P26 are the partitions from their ECO round on and the top built again from
+synthesis on their views, signed off; the top's hold is the shift mode's at
+FF, since its post-route hold step timed the functional mode only. P26 and
+P27 have their record in p26_p27_closure.rst.
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
