@@ -147,3 +147,12 @@ of wire to five OR3 inputs and gives them 545 ps at SS, and a scan enable
 net of 26 loads reads 349 ps at SS and 364 ps at FF. The flow's own
 sessions on P27's final database count 16 slew faults at SS and 15 at FF
 and TT, against 25, 6 and 6 in P26.
+
+A second slew step after the hold step, with a 20% margin, was tried on
+P27's ECO database in a scratch folder (commit 351765b). It found 56 slew
+violations on the routed wires, inserted 51 buffers and routed 102 nets
+again, and the router began from 2,089 faults and ended with none. The
+flow's sessions then counted 22 slew faults at SS and 15 at TT and FF, the
+worst 407.6 ps at a buffer that the step had inserted, so the repair again
+made nets whose routed wire exceeded its estimate. The step was taken out
+of the flow again, and P27 stands as the top's final database.

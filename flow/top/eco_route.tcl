@@ -228,14 +228,11 @@ if {$step eq "setup"} {
 # ============================================================================
 
 # Global route repaired slew with a margin of 20%, and P26's long
-# configuration nets still read up to 441 ps at SS after routing. The step
-# runs twice, before the hold step and after it, since the repair estimates
-# the wires of the nets that it makes, and in P27 one of them came out with
-# twice the estimated capacitance once routed (545 ps at SS).
+# configuration nets still read up to 441 ps at SS after routing.
 if {$step eq "slew"} {
   start_changes
   puts "eco slew: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance faults"
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN) -max_utilization 90
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90
   legalize_changes
   route_changes slew
   write_db $build/$::env(OUTPUT).odb
@@ -273,7 +270,6 @@ if {$step eq "shift"} {
 if {!$::env(HOLD_ECO)} {
   puts "eco hold: turned off, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
   write_db $build/$::env(OUTPUT).odb
-  file copy -force $build/$::env(SPEF).spef $build/$::env(OUTPUT).spef
   exit
 }
 
@@ -350,8 +346,3 @@ foreach line $skipped {
 legalize_changes
 route_changes hold
 write_db $build/$::env(OUTPUT).odb
-
-# Parasitics for the second slew step, taken after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$::env(OUTPUT).spef

@@ -185,13 +185,12 @@ $(DUSKWING)/5_1_grt.odb: $(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/stamps/glo
 # ============================================================================
 
 # Threshold swaps for setup at SS, which keep the routing, slew repair at
-# SS, buffers for hold at FF on the data pins that miss in either mode, and
-# slew repair again on the routed wires of the nets that the first one
-# made. The slew and hold steps route again only the nets that they change.
+# SS, then buffers for hold at FF on the data pins that miss in either
+# mode. The slew and hold steps route again only the nets that they change.
 duskwing_ECO = $(level_environment) THREADS=$(duskwing_ROUTE_THREADS) \
   openroad -no_splash -no_init -exit flow/top/eco_route.tcl
 
-# HOLD_ECO=0 passes the first slew step's database on unchanged by the hold step
+# HOLD_ECO=0 passes the slew step's database on unchanged by the hold step
 duskwing_HOLD_ECO ?= 1
 
 $(DUSKWING)/stamps/eco_round.sha: $(BUILD_ROOT)/%/stamps/eco_round.sha: $(BUILD_ROOT)/%/5_3_eco.odb FORCE
@@ -199,8 +198,7 @@ $(DUSKWING)/stamps/eco_round.sha: $(BUILD_ROOT)/%/stamps/eco_round.sha: $(BUILD_
 
 $(DUSKWING)/5_4_eco.odb: $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/eco_round.sha
 	$(call run,5_4_eco_setup,STEP=setup SPEF=5_3_eco INPUT=5_3_eco OUTPUT=5_4_setup $(duskwing_ECO))
-	$(call run,5_5_eco_slew,STEP=slew SLEW_MARGIN=10 SPEF=5_3_eco INPUT=5_4_setup OUTPUT=5_4_slew $(duskwing_ECO))
+	$(call run,5_5_eco_slew,STEP=slew SPEF=5_3_eco INPUT=5_4_setup OUTPUT=5_4_slew $(duskwing_ECO))
 	$(call run,5_6_eco_shift,STEP=shift SPEF=5_4_slew INPUT=5_4_slew OUTPUT=none $(duskwing_ECO))
 	$(call run,5_7_eco_hold,STEP=hold SPEF=5_4_slew HOLD_ECO=$(duskwing_HOLD_ECO) INPUT=5_4_slew \
-	  OUTPUT=5_4_hold $(duskwing_ECO))
-	$(call run,5_8_eco_slew,STEP=slew SLEW_MARGIN=20 SPEF=5_4_hold INPUT=5_4_hold OUTPUT=5_4_eco $(duskwing_ECO))
+	  OUTPUT=5_4_eco $(duskwing_ECO))
