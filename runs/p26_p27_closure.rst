@@ -156,3 +156,60 @@ flow's sessions then counted 22 slew faults at SS and 15 at TT and FF, the
 worst 407.6 ps at a buffer that the step had inserted, so the repair again
 made nets whose routed wire exceeded its estimate. The step was taken out
 of the flow again, and P27 stands as the top's final database.
+
+7 Sign-off of P27
+===============================================================================
+
+P27 was signed off on P26's partition views and passed every check of the
+command but slew and the VSS drop: setup +45.7 ps at SS, hold +3.8 ps at SS,
++5.5 ps at TT and +4.5 ps at FF in the functional mode and +5.1 ps at FF in
+the shift mode, port skew 21.3 ps, no router or deck fault, and LVS. Slew
+failed on 16 pins at SS and 15 at TT and FF, the worst 544.8 ps at SS
+behind the buffer of section 6. The VSS drop read 4.41% as in P25 and P26,
+since the command draws each partition strap's current at one node in its
+middle (the grid study on P21's placement); it stands as a fault of the
+command, and ``make ir-top``, which draws each partition's power along its
+straps, reads VDD 0.645% and VSS 0.380%, 1.117% with the slice's own 0.472%.
+
+Flat timing of P27 with P26's partitions passed at SS and FF in both modes:
+setup +2.1 ps at SS and hold +3.2 ps at FF in the functional mode, and every
+bus across the boundaries with at least 38 ps of hold at SS. The scan shift
+simulation flushed all twelve chains, the latency simulation gave 3 cycles
+at every slice on RTL and netlists, and every measurement passed (SLVT 0.4%
+at the top).
+
+8 Violations by class
+===============================================================================
+
+The top's misses from P19 to P27 are given by class in the following table.
+P19 is the first full pass, P25 the top rebuilt with its stations and
+designed tree, P26 and P27 the runs of this record.
+
+========================= ================ ================ ================ ================
+Class                     P19              P25              P26              P27
+========================= ================ ================ ================ ================
+setup at SS               -139.9 ps, 67    -44.1 ps, 4      passes           passes
+hold, functional, FF      -12.6 ps, 64     -46.5 ps, 339    passes           passes
+hold, shift, FF           n/r              -46.5 ps, 367    -16.7 ps, 58     passes
+slew over 320 ps, SS      50 pins          140 pins         25 pins          16 pins
+port skew                 48.9 ps          passes           passes           21.3 ps, passes
+router faults             2                none             none             none
+deck classes beyond stock 46,840 markers   none             none             none
+IR drop, VSS              could not run    4.41%            4.41% (tool)     4.41% (tool)
+equivalence, RTL          20 scan inputs   passes           passes           passes
+shift output setup        passes           -1,071.8 ps      passes           passes
+flat hold, FF             -10.9 ps         -46.5 ps         -5.7 ps (shift)  +3.2 ps
+========================= ================ ================ ================ ================
+
+9 Not run or not checked
+===============================================================================
+
+* ``make signoff`` was not run as one command from a clean checkout. Each
+  level was built by make in one build folder, and P27's ECO ran in a
+  scratch folder with the flow's script and settings before make ran its
+  final stages in the build.
+* The top's tree was built and balanced at SS; at FF the gated registers'
+  mean arrival lies 22 ps after the others' after routing (P27, ``make
+  measure``), which the post-route hold step absorbs with 214 buffers.
+* The slew faults of P27 were not repaired: a second slew step made new
+  ones (section 6).

@@ -40,6 +40,7 @@ P25  duskwing         routed    -44.1      -80.4        -46.5 147      0     2,7
 P26  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
 P26  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
 P26  duskwing         routed    +52.4      0.0          -16.7 60       0     2,741.6
+P27  duskwing         routed    +45.7      0.0          +3.8  60       0     2,751.2
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -70,8 +71,10 @@ P22 to P25 have their record in p22_p25_closure.rst.
 
 P26 are the partitions from their ECO round on and the top built again from
 synthesis on their views, signed off; the top's hold is the shift mode's at
-FF, since its post-route hold step timed the functional mode only. P26 and
-P27 have their record in p26_p27_closure.rst.
+FF, since its post-route hold step timed the functional mode only. P27 is
+P26's top from its routed database on, with the slew and shift-mode hold
+steps in its ECO, signed off; its hold is the worst over both modes and the
+three corners. P26 and P27 have their record in p26_p27_closure.rst.
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
