@@ -154,9 +154,9 @@ SDC             OpenSTA      read on the linked netlist after the SPEF, each
 4.2 Partition budgets
 -------------------------------------------------------------------------------
 
-The figures in this section come from the databases of runs P17 (reference
-partition), P18 (slice) and P19 (top). They will be refreshed from the
-release run.
+The figures in this section come from the databases of run P26 (both
+partitions and the top's tree) and run P27 (the top's routed database).
+They will be refreshed from the release run.
 
 Each partition keeps 200 ps of each 904.22 ps cycle at every port, and the
 top owns the remaining 704.22 ps. Both are counted from the mean clock
@@ -174,21 +174,22 @@ both            shift   clk_shift   5000         5000          all but clk, scan
 A partition's insertion delay is the mean clock arrival at its registers
 from its clk pin, written by each view's session. The top's tree aims each partition's clk
 pin at the top's own mean register arrival less that insertion delay, so
-that the partition's registers see the top's mean. P19's tree set that mean
-at 394.1 ps at SS with placement parasitics. The insertion delays, each the
+that the partition's registers see the top's mean. P26's tree set that mean
+at 496.0 ps at SS with placement parasitics. The insertion delays, each the
 mean of the late arrivals at one corner, and the targets at SS are given in
 the following table.
 
 =============== ========= ======== ======== ======== ==============
 Partition       Registers SS (ps)  TT (ps)  FF (ps)  Target SS (ps)
 =============== ========= ======== ======== ======== ==============
-reference_path  773       173.4    130.9    106.2    220.7
-canceller_slice 4,572     237.1    183.4    152.3    157.0
+reference_path  773       173.4    130.9    106.2    322.6
+canceller_slice 4,572     283.0    210.3    169.1    213.0
 =============== ========= ======== ======== ======== ==============
 
-The reference partition's registers lie from 164.0 to 187.6 ps after its
-pin at SS, and the slice's from 204.2 to 279.3 ps. In P19's tree the outer
-slices' pins arrive about 45 ps after their target, which is an open item.
+The reference partition's registers lie from 164.0 to 187.5 ps after its
+pin at SS, and the slice's from 248.3 to 349.0 ps. In P26's tree the
+reference partition's pin arrives 4.8 ps after its target and the slices'
+pins 1.5 to 12.2 ps before theirs, at SS with placement parasitics.
 
 The static IR drop allowed from the chip grid to any cell is 3% of each
 rail. It is shared as 2% in the top's grid and 1% in each partition's. The
@@ -199,14 +200,16 @@ following table.
 =============== ====== ============== ============== ================= =====
 Level           Share  Drop, VDD      Drop, VSS      Power (mW)        Run
 =============== ====== ============== ============== ================= =====
-reference_path  1%     0.148%         0.144%         7.53              P17
-canceller_slice 1%     0.472%         0.406%         54.92 each        P18
-duskwing        2%     1.029%         not measured   7.27 own, 234.47  P19
-                                                     with partitions
+reference_path  1%     0.15%          0.14%          7.53              P26
+canceller_slice 1%     0.47%          0.41%          55.06 each        P26
+duskwing        2%     1.66%          4.41%          235.89 with       P27
+                                                     partitions
 =============== ====== ============== ============== ================= =====
 
-The top's VSS drop could not be measured in P19 because its VSS grid was
-not in one piece.
+The top's figures are the sign-off command's, which draws each partition
+strap's whole current at one node in the strap's middle. With each
+partition's power drawn along its straps instead (``make ir-top``), the
+top reads 0.645% on VDD and 0.380% on VSS (run P27).
 
 4.3 Top budgets
 -------------------------------------------------------------------------------
