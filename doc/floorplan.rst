@@ -115,8 +115,9 @@ layers         no pin, wire or strap above M5, routing layers up to M5
 2.1 Outline
 -------------------------------------------------------------------------------
 
-The outline follows from the present synthesis as shown in the following
-table.
+The outline follows from the synthesis at RTL freeze (commit 98c3479) as
+shown in the following table. The present RTL synthesizes to 47,768 cells
+with the same 4,568 flops and 16 clock gates.
 
 ================================= ============ ===============================
 Item                              Value        Note
@@ -179,8 +180,9 @@ north  0.42 - 0.96  cfg_enable, cfg_adapt, cfg_nco_step, cfg_mu, cfg_epsilon,
 3.1 Outline
 -------------------------------------------------------------------------------
 
-The outline follows from the present synthesis as shown in the following
-table.
+The outline follows from the synthesis at RTL freeze (commit 98c3479) as
+shown in the following table. The present RTL synthesizes to 47,768 cells
+with the same 4,568 flops and 16 clock gates.
 
 ================================= ============ ===============================
 Item                              Value        Note

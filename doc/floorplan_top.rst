@@ -55,12 +55,16 @@ so the die follows the partitions without a change to the script.
 -------------------------------------------------------------------------------
 
 The east region is sized for the register file, the four residual monitors,
-the two reset synchronizers and the AXI clock gate with their fan-in logic,
-which synthesis gives as 2,067 registers and 12,941 gates of 2,050 um2. Scan
-replacement and repair grow this to about 2,240 um2, so at a target use of
-60% the region needs 3,730 um2, or 24.8 um across the height. With a strip of
-2.16 um along the east edge for the port buffers the region is rounded up to
-28.512 um (66 steps of 0.432 um).
+the two reset synchronizers and the AXI clock gate with their fan-in logic.
+It is allowed the area of all of the top's own logic, about 2,050 um2 after
+synthesis, with the corridor stations left as margin. At RTL freeze (commit
+98c3479) the top synthesizes to 14,244 cells of 1,969 um2 with 2,853
+registers, and the present RTL to 14,732 cells of 2,062 um2 with 3,116
+registers, of which 1,368 are in the four monitors and 634 in the register
+file. Scan replacement and repair grow 2,050 um2 to about 2,240 um2, so at a
+target use of 60% the region needs 3,730 um2, or 24.8 um across the height.
+With a strip of 2.16 um along the east edge for the port buffers the region
+is rounded up to 28.512 um (66 steps of 0.432 um).
 
 The region is not fenced. A fence made the global placer diverge, and a
 second placement pass of the fenced cells alone left the residual stations
