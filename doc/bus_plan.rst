@@ -60,10 +60,10 @@ run P27 ``make measure`` found 2,462 of 7,385 tracks reserved and no shape
 inside them.
 
 ``scripts/bus_report.py`` measures each bus at the partition pins of the
-final database. Its figures for run P29 are given in the following table,
-with the routed wire length, its share by layer and the repeaters (buffers
-and inverters, hold buffers included) between each pin and the register at
-its far end.
+final database. Its figures for run P30 (equal to P29's) are given in the
+following table, with the routed wire length, its share by layer and the
+repeaters (buffers and inverters, hold buffers included) between each pin
+and the register at its far end.
 
 ======================== ===== ===== ========= ======== ==== ==== ==== ==== ==== ====
 Bus                      Pins  Nets  Repeaters Length   M2   M3   M4   M5   M6   M7
@@ -91,15 +91,15 @@ transmit                    33   149       116      289   61   32    8    0    0
 The configuration bus runs the length of the die from the register file in
 the east region, 40% of it on M6 over the slices, and carries most of the
 repeaters. Its wire fell from 49,453 um in P25 to 12,335 um in P27 (12,603
-um in P29), a change whose cause has not been traced net by net. Reference 3's wire fell
-from 2,382 um to 158 um, equal to the other slices' reference hops. In P25
+um in P30), a change whose cause has not been traced net by net. Reference
+3's wire fell from 2,382 um to 158 um, equal to the other slices' reference hops. In P25
 the inverter after each QN-only station flop had stayed where the placer
 first put the flop, 35 um west in the channel, so every bit ran there and
 back. The flow now moves the inverter with its station.
 
-Global route ended with 84 overflows in P28 (60 in P26, 147 in P25, 882 in
+Global route ended with 84 overflows in P28 and P30 (60 in P26, 147 in P25, 882 in
 P19), and the detailed router left no fault. The output of the reference
-partition carries 11 hold buffers in P29, which the post-route ECO's second
+partition carries 11 hold buffers in P30, which the post-route ECO's second
 hold step added.
 
 3 Feedthroughs

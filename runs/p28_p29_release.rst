@@ -160,6 +160,7 @@ in their views until P28.
 * A single ``make signoff`` from an empty build at commit 149162e was not
   run. P28 ran so at 13cae13, and P29 at 149162e on P28's build, where the
   stamps left every stage before the top's post-route ECO as P28 made it.
+  That run came later, as P30 at commit 24d62ca, whose flow is 149162e's.
 * The partitions' views give their outputs no capacitance limit. The
   largest load that the top puts on a partition output is 48.8 fF
   (``u_slice0/scan_out[2]``, P27), against 92.16 fF for the BUFx2 that
@@ -168,4 +169,5 @@ in their views until P28.
   SS, between clk_axi and clk_core; P29's second step cleared them, but the
   step does not list SS misses of its own.
 * P29's picture of the top and its bus table come from P29's database; the
-  placed picture of the top (runs/duskwing_place.png) is still P25's.
+  placed picture of the top (runs/duskwing_place.png) was still P25's; it
+  was replaced from P30.

@@ -45,6 +45,9 @@ P28  reference_path   routed    +14.8      0.0          +3.2  0        0     1,3
 P28  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
 P28  duskwing         routed    -33.4      -33.4        -7.9  84       0     2,770.6
 P29  duskwing         routed    +38.2      0.0          +1.3  84       0     2,777.4
+P30  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
+P30  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
+P30  duskwing         routed    +38.2      0.0          +1.3  84       0     2,777.4
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -86,6 +89,11 @@ modes and the three corners (at SS). P29 is ``make signoff`` at commit
 149162e on P28's build, which built the top again from its post-route ECO;
 its partitions, signed off again, are P28's. P28 and P29 have their record
 in p28_p29_release.rst.
+
+P30 is the release run, ``make signoff`` from a fresh clone at commit
+24d62ca with an empty build, every level from synthesis. Its figures equal
+P28's for the partitions and P29's for the top. Its record is
+p30_release.rst.
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
