@@ -1,31 +1,31 @@
 name,figure,value
 canceller_slice,bench_cycles_per_sample,36
-canceller_slice,cell_area_um2,6784.57
+canceller_slice,cell_area_um2,6785.08
 canceller_slice,core_area_um2,13316.6
 canceller_slice,die_area_um2,13832.6
 canceller_slice,excepted_endpoints,0
 canceller_slice,exceptions,2
-canceller_slice,hold_slack_ns,-0.000251
+canceller_slice,hold_slack_ns,0.001328
 canceller_slice,period_ns,0.90422
-canceller_slice,power_mw,55.0597
-canceller_slice,setup_slack_ns,0.001901
+canceller_slice,power_mw,55.0596
+canceller_slice,setup_slack_ns,0.001966
 canceller_slice,synth_cells,47768
 canceller_slice,timed_endpoints,18996
-canceller_slice,wire_length_um,203743
+canceller_slice,wire_length_um,203756
 duskwing,bench_cycles_per_sample,36
-duskwing,cell_area_um2,2751.17
+duskwing,cell_area_um2,2777.45
 duskwing,core_area_um2,75796.9
 duskwing,die_area_um2,76052.1
 duskwing,excepted_endpoints,1180
 duskwing,exceptions,10
-duskwing,hold_slack_ns,0.003792
+duskwing,hold_slack_ns,0.001303
 duskwing,max_delays_ns,2.71266
 duskwing,period_ns,0.90422
-duskwing,power_mw,235.887
-duskwing,setup_slack_ns,0.045719
+duskwing,power_mw,235.888
+duskwing,setup_slack_ns,0.038209
 duskwing,synth_cells,14732
 duskwing,timed_endpoints,14145
-duskwing,wire_length_um,270309
+duskwing,wire_length_um,272938
 reference_path,bench_cycles_per_sample,36
 reference_path,cell_area_um2,1349.13
 reference_path,core_area_um2,2750.84
