@@ -95,8 +95,9 @@ The sign-off command's line for the open item reads::
     OPEN  ir           1 of 2 items passed
             fail drop/VSS: 4.4123 % (at most 2), 30.9 mV at u_slice3 (397.14, 79.92)
 
-The same check was run again after P30 on P29's database with signoff
-1.6d, and read the same 4.4123%. The row stays in signoff/pending as a
+The same check read the same 4.4123% with signoff 1.6d on P29's database,
+run again while P30 was building, and in the recording run on P30's
+database after it. The row stays in signoff/pending as a
 fault of the command, with ``make ir-top`` in its place.
 
 After the run the three levels were signed off again with ``--record``
