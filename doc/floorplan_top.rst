@@ -144,7 +144,7 @@ difference was 23 ps in run P26.
 -------------------------------------------------------------------------------
 
 At the planned outline the M8 pitch puts one VDD and VSS pair inside each
-corridor, and the M9 pitch one pair inside the east region. The grid layers
+corridor, and the M9 pitch four pairs inside the east region. The grid layers
 are given in the following table.
 
 ===== ============ ======== ========= ======== ==========================================
@@ -154,7 +154,8 @@ M1    horizontal   0.018    rails     0.54     top's rows
 M2    horizontal   0.018    rails     0.54     top's rows
 M5    vertical     0.12     0.072     5.4      top's regions, cut at the partitions
 M8    horizontal   1.6      1.6       12.608   mesh
-M9    vertical     1.6      1.6       10.8     mesh and supply pins
+M8    horizontal   0.7      1.028     1.728    band at the partitions' mid-height
+M9    vertical     1.6      1.6       6.4      mesh and supply pins
 ===== ============ ======== ========= ======== ==========================================
 
 The rails join the M5 straps, and the M5 straps join M8 through stacked
@@ -165,10 +166,33 @@ Each stack from M5 to M8 has one column of six cuts on V5, V6 and V7 at a
 pitch of 0.078 um, so that the V6 cuts stand 46 nm apart (the deck asks for
 45 nm) and the M6 pads are 0.444 um tall (at most 0.64 um). The M8 pitch is
 197 M6 tracks, so every pad sits in the same place between the tracks and
-closes nine of them. A VDD strap lies on the partitions' mid-height, where
-the sign-off command's IR check draws each partition's current. The IR drop
-and the deck's results for this grid are given in the run record Top grid,
-IR drop, via stacks and deck.
+closes nine of them.
+
+The sign-off command's IR check draws each partition's whole current at the
+middle of its M5 strap pins, on the partitions' mid-height. There the M8
+pair nearest to that height gives way to a band of six straps of 0.7 um,
+VSS and VDD in turn at 27 M6 tracks, so that each rail has a stack within
+0.9 um of the load point on every partition strap and a second one about
+2.6 um away on the other side. The deck's 1.0 um between long M8 straps sets
+the step, and the width holds the six rows of cuts. With one 1.6 um pair
+there, VSS's nearest stack lay 3.2 um away, and the 0.12 um partition strap
+over that length made up 21.5 mV of the 30.9 mV (4.41%) that the command
+read in run P30. The strap, the stack and the mesh took the rest as given
+in the following table, from the command's own solution of P30 and the grid
+study of the band (record: Top grid, mid-height band).
+
+===== ========= ============== =========== ========= ===============
+Rail  Grid      Partition M5   Stack       Mesh      Worst drop
+===== ========= ============== =========== ========= ===============
+VSS   P30       21.5 mV        7.5 mV      1.9 mV    30.9 mV, 4.41%
+VDD   P30       none           11.0 mV     0.6 mV    11.6 mV, 1.66%
+VSS   band      5.4 mV         6.0 mV      1.0 mV    12.4 mV, 1.78%
+VDD   band      5.7 mV         6.0 mV      1.0 mV    12.7 mV, 1.81%
+===== ========= ============== =========== ========= ===============
+
+The M9 pitch of 6.4 um is the least for 1.6 um pairs, and it brings a feed
+within 3.2 um of every M8 stack. The deck's results for the grid of P21
+are given in the run record Top grid, IR drop, via stacks and deck.
 
 5 Placement
 ===============================================================================
