@@ -156,10 +156,117 @@ if {$corner eq "FF"} {
 }
 
 # =============================================================================
+# Output capacitance limits
+# =============================================================================
+
+proc liberty_text {file} {
+  global liberty_texts
+  if {![info exists liberty_texts($file)]} {
+    set channel [open $file]
+    if {[file extension $file] eq ".gz"} {
+      zlib push gunzip $channel
+    }
+    set liberty_texts($file) [read $channel]
+    close $channel
+  }
+  return $liberty_texts($file)
+}
+
+# The lib pin's max_capacitance in its Liberty file, or else the library's
+# default_max_capacitance, in fF
+proc liberty_max_capacitance {lib_cell pin} {
+  set file [get_property [$lib_cell liberty_library] filename]
+  set text [liberty_text $file]
+  set cell [regsub -all {[][\\.*+?(){}^$|]} [$lib_cell name] {\\&}]
+  set name [regsub -all {[][\\.*+?(){}^$|]} $pin {\\&}]
+  if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*([fFpP][fF])\s*\)} $text -> unit]} {
+    error "$file: no capacitive_load_unit of 1 fF or 1 pF"
+  }
+  set scale [expr {[string tolower $unit] eq "pf" ? 1000.0 : 1.0}]
+
+  if {![regexp -indices "\\n\\s*cell\\s*\\(\\s*\"?$cell\"?\\s*\\)" $text found]} {
+    error "$file: no cell [$lib_cell name]"
+  }
+  set body [string range $text [lindex $found 1] end]
+  if {[regexp -indices {\n\s*cell\s*\(} $body next]} {
+    set body [string range $body 0 [lindex $next 0]]
+  }
+  if {![regexp -indices "\\n\\s*pin\\s*\\(\\s*\"?$name\"?\\s*\\)" $body found]} {
+    error "$file: no pin $pin in cell [$lib_cell name]"
+  }
+  set body [string range $body [lindex $found 1] end]
+  if {[regexp -indices {\n\s*(pin|bus|bundle)\s*\(} $body next]} {
+    set body [string range $body 0 [lindex $next 0]]
+  }
+
+  if {[regexp {\n\s*max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $body -> limit]} {
+    return [expr {$limit * $scale}]
+  }
+  if {[regexp {\n\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text -> limit]} {
+    return [expr {$limit * $scale}]
+  }
+  error "$file: neither [$lib_cell name] $pin nor its library has a max_capacitance"
+}
+
+# write_timing_model gives the outputs no capacitance limit, so the top
+# would load a partition pin without bound. Each output takes the limit of
+# the buffer or register that drives it at this corner, less the wire and
+# pins that the level itself puts on that net, since the top's checks see
+# only the load outside the pin.
+#
+# The wire is read from the routed SPEF, which is read again here because
+# write_timing_model leaves the output nets without wire capacitance. The
+# nets must not be queried before the model either, which then times its
+# clock-to-output arcs with the port's set_load added to every load.
+read_spef $::env(BUILD)/6_final.spef
+
+set scene     [sta::cmd_scene]
+set registers [lmap cell [all_registers -cells] {get_full_name $cell}]
+set block     [ord::get_db_block]
+set limits    {}
+puts [format "%-20s %-28s %-22s %8s %8s %8s" output driver cell "limit" inside written]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set net  [get_nets [[[$block findBTerm $name] getNet] getName]]
+  set drivers {}
+  set inside  [sta::capacitance_sta_ui [sta::Net_wire_capacitance $net $scene max]]
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_top_level_port]} continue
+    if {[$pin is_driver]} {
+      lappend drivers $pin
+    } elseif {[$pin is_load]} {
+      set inside [expr {$inside + [sta::capacitance_sta_ui [[$pin liberty_port] capacitance $scene max]]}]
+    }
+  }
+  $pins finish
+
+  if {[llength $drivers] != 1} {
+    error "$name: [llength $drivers] drivers inside the level"
+  }
+  set driver   [lindex $drivers 0]
+  set lib_pin  [$driver liberty_port]
+  set lib_cell [[$lib_pin cell] liberty_cell]
+  set instance [get_full_name [$driver instance]]
+  if {![$lib_cell is_buffer] && $instance ni $registers} {
+    error "$name: driven by [$lib_cell name], neither a buffer nor a register"
+  }
+
+  set limit [liberty_max_capacitance $lib_cell [$lib_pin name]]
+  if {$limit <= $inside} {
+    error "$name: [get_full_name $driver] has a limit of $limit fF and $inside fF inside the level"
+  }
+  dict set limits $name [expr {$limit - $inside}]
+  puts [format "%-20s %-28s %-22s %8.3f %8.3f %8.3f" $name [get_full_name $driver] [$lib_cell name] \
+    $limit $inside [dict get $limits $name]]
+}
+
+# =============================================================================
 # Liberty
 # =============================================================================
 
-# Check tables, early arcs and input slew limits
+# Check tables, early arcs, input slew and output capacitance limits
 #
 # write_timing_model gives the inputs no slew limit, so the top would drive
 # a partition pin at any slew. Each input gets the limit of the cells behind
@@ -173,6 +280,7 @@ close $channel
 
 set axis    [join [lmap slew $slews {format %.5f $slew}] ", "]
 set library {}
+set group   ""
 set pin     ""
 set type    ""
 set table   ""
@@ -191,12 +299,22 @@ foreach line $lines {
       "  \}"
     set added 1
   }
+  regexp {^\s*(pin|bus)\(} $line -> group
   regexp {^\s*pin\("(.*)"\)} $line -> pin
   regexp {timing_type : (\w+);} $line -> type
   regexp {^\s*(\w+)\((\w+)\) \{} $line -> table
 
   if {[regexp {^(\s*)direction : input;} $line -> indent]} {
     lappend library $line "${indent}max_transition : $max_transition;"
+    continue
+  }
+
+  if {$group eq "pin" && [regexp {^(\s*)direction : output;} $line -> indent]} {
+    if {![dict exists $limits $pin]} {
+      error "$model: no capacitance limit for output $pin"
+    }
+    lappend library $line [format "%smax_capacitance : %.4f;" $indent [dict get $limits $pin]]
+    dict unset limits $pin
     continue
   }
 
@@ -225,6 +343,10 @@ foreach line $lines {
     set line "${indent}values(\"$values\");"
   }
   lappend library $line
+}
+
+if {[dict size $limits]} {
+  error "$model: no pin for the outputs [dict keys $limits]"
 }
 
 set channel [open $views/$level.$corner.lib w]
