@@ -199,20 +199,37 @@ $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/eco_round.sha
 
 $(BUILD_ROOT)/%/stamps/final.sha: $(BUILD_ROOT)/%/5_4_eco.odb FORCE
 	$(check_level)
-	$(call stamp,$< flow/final.tcl flow/gds.sh flow/final_report.tcl flow/layout_picture.py $(FLOW_SCRIPTS) \
-	  $(wildcard constraints/$*.*.sdc),)
+	$(call stamp,$< flow/final.tcl flow/gds.sh flow/layout_picture.py $(FLOW_SCRIPTS),)
 
 $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/stamps/final.sha
 	$(call run,6_1_final,$(level_environment) THREADS=$($*_ROUTE_THREADS) \
 	  openroad -no_splash -no_init -exit flow/final.tcl)
 	$(call run,6_2_gds,$(level_environment) flow/gds.sh)
-	$(call run,6_3_report_func,$(level_environment) THREADS=$($*_ROUTE_THREADS) MODE=func \
-	  openroad -no_splash -no_init -exit flow/final_report.tcl)
-	$(call run,6_4_report_shift,$(level_environment) THREADS=$($*_ROUTE_THREADS) MODE=shift \
-	  openroad -no_splash -no_init -exit flow/final_report.tcl)
-	$(call run,6_5_picture,$(level_environment) $(PYTHON_EXE) flow/layout_picture.py)
-	$(if $(filter M7,$($*_ROUTING_TOP)),$(call run,6_6_bus_picture,$(level_environment) PICTURE=6_final_buses \
+	$(call run,6_3_picture,$(level_environment) $(PYTHON_EXE) flow/layout_picture.py)
+	$(if $(filter M7,$($*_ROUTING_TOP)),$(call run,6_4_bus_picture,$(level_environment) PICTURE=6_final_buses \
 	  $(PYTHON_EXE) flow/layout_picture.py))
+
+# =============================================================================
+# Routed timing
+# =============================================================================
+
+# One session for each mode and corner, so that no clock's latency mixes
+# corners
+final_report = $(level_environment) THREADS=$($*_ROUTE_THREADS) MODE=$(1) CORNER=$(2) \
+  openroad -no_splash -no_init -exit flow/final_report.tcl
+
+final_reports = $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/reports/6_final.$(mode).$(corner).timing.txt))
+
+$(BUILD_ROOT)/%/stamps/final_report.sha: $(BUILD_ROOT)/%/6_final.odb FORCE
+	$(check_level)
+	$(call stamp,$< $(BUILD_ROOT)/$*/6_final.spef $($*_VIEW_LIBS_SS) $($*_VIEW_LIBS_FF) flow/final_report.tcl \
+	  $(FLOW_SCRIPTS) $(wildcard constraints/$*.*.sdc),func shift SS FF)
+
+$(call final_reports,$(BUILD_ROOT)/%): $(BUILD_ROOT)/%/stamps/final_report.sha
+	$(call run,6_5_report_func_SS,$(call final_report,func,SS))
+	$(call run,6_6_report_func_FF,$(call final_report,func,FF))
+	$(call run,6_7_report_shift_SS,$(call final_report,shift,SS))
+	$(call run,6_8_report_shift_FF,$(call final_report,shift,FF))
 
 # =============================================================================
 # Floorplan and scan targets
@@ -246,7 +263,7 @@ $(addprefix global-,$(PARTITIONS)): global-%: $(BUILD_ROOT)/%/3_2_stitch.odb ;
 place-%:     $(BUILD_ROOT)/%/reports/3_place.func.timing.txt ;
 cts-%:       $(BUILD_ROOT)/%/4_cts.odb ;
 route-%:     $(BUILD_ROOT)/%/5_2_route.odb ;
-final-%:     $(BUILD_ROOT)/%/6_final.odb ;
+final-%:     $(BUILD_ROOT)/%/6_final.odb $(call final_reports,$(BUILD_ROOT)/%) ;
 
 place: $(addprefix place-,$(LEVELS))
 

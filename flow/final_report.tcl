@@ -1,20 +1,23 @@
 # -----------------------------------------------------------------------------
-# final_report.tcl : routed timing of one mode at SS and FF
+# final_report.tcl : routed timing of one mode at one corner
 # -----------------------------------------------------------------------------
 
 source flow/platform.tcl
-read_db $::env(BUILD)/6_final.odb
-read_corners {SS FF}
-set ::clock_tree_built 1
 
 set build   $::env(BUILD)
 set mode    $::env(MODE)
+set corner  $::env(CORNER)
 set reports $build/reports
 file mkdir $reports
 
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/6_final.spef
-}
+# Each corner has a session of its own. With SS and FF read together, the
+# top's generated clk_axi took latencies that were neither corner's, and its
+# paths read setup and hold misses that neither corner has.
+read_db $build/6_final.odb
+read_corners $corner
+set ::clock_tree_built 1
+
+read_spef $build/6_final.spef
 read_constraints $mode
 if {$mode eq "shift"} {
   time_shift_through_gates
@@ -24,7 +27,7 @@ if {$mode eq "shift"} {
 # Timing
 # =============================================================================
 
-set timing $reports/6_final.$mode.timing.txt
+set timing $reports/6_final.$mode.$corner.timing.txt
 report_wns -digits 1                                                      > $timing
 report_tns -digits 1                                                     >> $timing
 report_worst_slack -min -digits 1                                        >> $timing
