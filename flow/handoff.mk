@@ -22,14 +22,26 @@ handoff_views = \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/$(1)/views/$(1).$(corner).lib:$(1).$(corner).lib:Liberty:$(corner):func) \
   $(BUILD_ROOT)/$(1)/6_final.v:$(1).v:netlist:all:all \
   $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/$(1)/6_final.spef:$(1).$(corner).spef:SPEF:$(corner):all) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc:$(1).$(mode).sdc:SDC:all:$(mode))
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD_ROOT)/$(1)/handoff/$(1).$(mode).sdc:$(1).$(mode).sdc:SDC:all:$(mode))
 
-handoff_sources = $(sort $(foreach view,$(call handoff_views,$(1)),$(firstword $(subst :, ,$(view)))))
+handoff_sdc        = $(foreach mode,$(HANDOFF_MODES),$(BUILD_ROOT)/$(1)/handoff/$(1).$(mode).sdc)
+handoff_sources    = $(filter-out $(call handoff_sdc,$(1)), \
+  $(sort $(foreach view,$(call handoff_views,$(1)),$(firstword $(subst :, ,$(view))))))
 handoff_partitions = $(addprefix $(HANDOFF)/,$($(1)_HANDOFF_PARTITIONS))
+handoff_libs       = $(foreach partition,$(call handoff_partitions,$(1)),$(partition)/$(notdir $(partition)).$(2).lib)
+
+# The constraints are read on the routed database with the sign-off's port
+# budget procedures and written with each budget's clock, reference pin and
+# number, together with the ports' timing that they give at every corner.
+define handoff_sdc_session
+LEVEL=$* MODE=$(1) CORNERS="$(HANDOFF_CORNERS)" BUILD=$(BUILD_ROOT)/$* OUTPUT=$(BUILD_ROOT)/$*/handoff \
+  MACROS="$($*_MACROS)" $(foreach corner,$(HANDOFF_CORNERS),VIEW_LIBS_$(corner)="$(call handoff_libs,$*,$(corner))") \
+  openroad -no_splash -no_init -exit flow/handoff_sdc.tcl
+endef
 
 define handoff_check
 LEVEL=$* HANDOFF=$(HANDOFF)/$* MODE=$(1) CORNERS="$(2)" MACROS="$($*_MACROS)" \
-  PARTITIONS="$(call handoff_partitions,$*)" \
+  PARTITIONS="$(call handoff_partitions,$*)" PORTS=$(BUILD_ROOT)/$*/handoff/$*.$(1).ports.txt \
   openroad -no_splash -no_init -exit flow/handoff_check.tcl
 endef
 
@@ -40,29 +52,31 @@ endef
 # A level is brought up to date through its views first, like views-LEVEL.
 # A database copied from an earlier flow is packaged as it stands by naming
 # its stage files and stamps to make with -o.
-#
-# The SDC sources the sign-off's port budget procedures, which the check
-# reads as well.
 $(BUILD_ROOT)/%/stamps/handoff.sha: views-% FORCE
 	$(check_level)
 	$(call stamp,$(call handoff_sources,$*) $(addsuffix /manifest.txt,$(call handoff_partitions,$*)) \
-	  flow/handoff_check.tcl $(FLOW_SCRIPTS) /opt/signoff/sdc.tcl,$(HANDOFF_CORNERS) $(HANDOFF_MODES) $($*_MACROS))
+	  $(BUILD_ROOT)/$*/6_final.odb $(foreach mode,$(HANDOFF_MODES),constraints/$*.$(mode).sdc) \
+	  flow/handoff_sdc.tcl flow/port_timing.tcl flow/handoff_check.tcl $(FLOW_SCRIPTS) /opt/signoff/sdc.tcl, \
+	  $(HANDOFF_CORNERS) $(HANDOFF_MODES) $($*_MACROS))
 
 $(BUILD_ROOT)/duskwing/stamps/handoff.sha: \
   $(addsuffix /manifest.txt,$(call handoff_partitions,duskwing))
 
-# Each mode's constraints are read in a session of their own, the shift
-# mode's at the slow corner alone. The manifest is written last, so that a
-# folder that fails its check has none.
+# The hand-off constraints are written first, and each mode is read back in
+# a session of its own, the shift mode's at the slow corner alone. The
+# manifest is written last, so that a folder that fails its check has none.
 $(HANDOFF)/%/manifest.txt: $(BUILD_ROOT)/%/stamps/handoff.sha
-	$(call run,7_1_handoff,rm -rf $(@D) && mkdir -p $(@D) && \
+	$(call run,7_1_sdc_func,$(call handoff_sdc_session,func))
+	$(call run,7_2_sdc_shift,$(call handoff_sdc_session,shift))
+	@grep -h '\.sdc: ' $(BUILD_ROOT)/$*/logs/7_1_sdc_func.log $(BUILD_ROOT)/$*/logs/7_2_sdc_shift.log
+	$(call run,7_3_copy,rm -rf $(@D) && mkdir -p $(@D) && \
 	  for view in $(call handoff_views,$*); do \
 	    IFS=: read source file kind corner mode <<< "$$view"; \
 	    cp $$source $(@D)/$$file || exit 1; \
 	  done)
-	$(call run,7_2_check_func,$(call handoff_check,func,$(HANDOFF_CORNERS)))
-	$(call run,7_3_check_shift,$(call handoff_check,shift,$(firstword $(HANDOFF_CORNERS))))
-	@grep -h '^read ' $(BUILD_ROOT)/$*/logs/7_2_check_func.log $(BUILD_ROOT)/$*/logs/7_3_check_shift.log
+	$(call run,7_4_check_func,$(call handoff_check,func,$(HANDOFF_CORNERS)))
+	$(call run,7_5_check_shift,$(call handoff_check,shift,$(firstword $(HANDOFF_CORNERS))))
+	@grep -h '^read ' $(BUILD_ROOT)/$*/logs/7_4_check_func.log $(BUILD_ROOT)/$*/logs/7_5_check_shift.log
 	@{ printf '%-28s %-8s %-6s %-6s %s\n' file view corner mode sha256; \
 	  for view in $(call handoff_views,$*); do \
 	    IFS=: read source file kind corner mode <<< "$$view"; \

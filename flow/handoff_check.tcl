@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/platform.tcl
+source flow/port_timing.tcl
 
 set level      $::env(LEVEL)
 set folder     $::env(HANDOFF)
@@ -141,9 +142,12 @@ proc has_load {name} {
   return [expr {$loads > 0}]
 }
 
+# read_spef names the parasitics after their corner. Given -name as well,
+# it keeps them under that name for no corner, and the session times
+# without them.
 foreach corner $corners {
   set spef $folder/$level.$corner.spef
-  read_quietly $spef { read_spef -name $corner -corner $corner $spef }
+  read_quietly $spef { read_spef -corner $corner $spef }
 
   sta::redirect_string_begin
   report_parasitic_annotation -name $corner -report_unannotated
@@ -165,9 +169,50 @@ foreach corner $corners {
 # Constraints
 # =============================================================================
 
-# The parasitics come first, so that the port budgets pick their reference
-# register as in the flow
-set ::clock_tree_built 1
+# The hand-off constraints name their reference registers, so they need no
+# procedures and no flag of the flow. Every port delay must time as the
+# original constraints timed it on the routed database, within 0.1 ps.
 set sdc $folder/$level.$mode.sdc
 read_quietly $sdc { read_sdc $sdc }
-report_read $sdc OpenSTA "clocks [join [lsort [lmap clock [all_clocks] {get_name $clock}]] {, }], no warnings"
+if {[info commands ::at_mean_arrival] ne ""} {
+  error "$sdc: the budget procedures are loaded in the session"
+}
+
+set channel [open $::env(PORTS)]
+set expected {}
+foreach line [split [string trimright [read $channel] "\n"] "\n"] {
+  set key [lrange $line 0 4]
+  if {[lindex $key 1] in $corners} {
+    dict set expected $key [lrange $line 5 end]
+  }
+}
+close $channel
+
+set figures [port_timing]
+set largest 0.0
+dict for {key times} $expected {
+  if {![dict exists $figures $key]} {
+    error "$sdc: no figure for [join $key { }], the original has [join $times { }] ps"
+  }
+  set found [dict get $figures $key]
+  if {[llength $found] != [llength $times]} {
+    error "$sdc: [join $key { }] times as [join $found { }] ps, the original as [join $times { }] ps"
+  }
+  foreach time $times value $found {
+    set largest [expr {max($largest, abs($value - $time))}]
+    if {abs($value - $time) > 0.1} {
+      error "$sdc: [join $key { }] times as [format %.4f $value] ps, the original as $time ps"
+    }
+  }
+}
+dict for {key times} $figures {
+  if {![dict exists $expected $key]} {
+    error "$sdc: [join $key { }] times as [join $times { }] ps, the original has no figure"
+  }
+}
+if {![dict size $expected]} {
+  error "$::env(PORTS): no figure at [join $corners {, }]"
+}
+
+report_read $sdc OpenSTA [format "clocks %s, no warnings, %d port figures within %.4f ps of the original" \
+  [join [lsort [lmap clock [all_clocks] {get_name $clock}]] {, }] [dict size $expected] $largest]
