@@ -110,6 +110,16 @@ section 4.3 instead. The top's setup arc on rst_core_n is its synchronizer
 path against the one-period bound of the constraints, without the clock's
 insertion delay.
 
+Every input pin carries the 320 ps max_transition of the kit's cells, and
+every output pin a max_capacitance, so that the chip's repair and checks
+bound the slew and the load at the block's pins. An output's limit is the
+max_capacitance of the buffer or register output that drives it, from that
+cell's Liberty file at the view's corner (or else the library's
+default_max_capacitance), less the wire and pin capacitance that the level
+itself puts on the net in its SPEF. It therefore applies to the load
+outside the pin alone. Every output of each level is driven by an output
+buffer.
+
 The netlist leaves out the fill, decap and tap cells. The top's netlist
 instantiates the reference partition once and the slice four times by
 module name, so the partitions' netlists, abstracts and views come from
@@ -123,10 +133,17 @@ The kit has one set of extraction rules. Each level is therefore extracted
 once, and the same SPEF is delivered under each corner's name, so the three
 files carry one SHA-256 in the manifest.
 
-Both constraint files source ``/opt/signoff/sdc.tcl``, the sign-off
-command's procedures that place each port budget at the register nearest
-the mean clock arrival. The chip level must be able to read that file to
-read the constraints. They are the constraints at the time of the hand-off.
+The constraint files are plain SDC and source nothing. The flow counts
+each port budget from the register nearest the mean clock arrival, which a
+procedure of the sign-off command chooses while the constraints are read.
+For the hand-off, the flow's constraints are read on the routed database
+with its SPEF at SS, TT and FF together, and each set_input_delay and
+set_output_delay is written with its clock, its number and the chosen
+register's clock pin as ``-reference_pin``. The register is thus the one
+nearest the mean at all three corners, and a session of one corner times
+the budgets from that same register, where the flow's constraints may choose
+another. The clocks are propagated without a condition, since the level is
+routed. Every other command is that of the flow's constraints.
 The top's functional constraints count the clk_axi_en budget from the mean
 arrival, as section 3 gives it, whereas P19 was built with it counted from
 the clock gate.
@@ -147,8 +164,21 @@ Liberty         OpenSTA      read at its corner, with the same pins as the
 SPEF            OpenSTA      read on the linked netlist at its corner, with
                              the unannotated nets counted
 SDC             OpenSTA      read on the linked netlist after the SPEF, each
-                             mode in its own session
+                             mode in its own session and without the sign-off
+                             command's procedures, with every port timed as
+                             the flow's constraints time it (0.1 ps)
 =============== ============ ==================================================
+
+The port timing compared for the SDC is the arrival at each input and the
+required time at each output, for each clock, edge and corner of the
+session and for setup and hold. The flow's constraints give the expected
+figures at SS, TT and FF in the session that writes the file, and the shift
+mode's read-back compares those at SS.
+
+In a session that reads several corners, OpenSTA times clk_axi, which the
+top's own clock gate generates, with latencies drawn from more than one
+corner. The top's clk_axi paths must therefore be timed one corner a
+session, as the flow's routed reports are.
 
 4.2 Partition budgets
 -------------------------------------------------------------------------------
