@@ -294,7 +294,8 @@ final_odb      = $(foreach level,$(1),$(FINAL_ROOT)/$(level)/6_final.odb)
 measure_layout = @mkdir -p $(MEASURE_REPORTS); MEASURE_REPORTS=$(MEASURE_REPORTS) \
   openroad -python -no_init -no_splash -exit scripts/measure_layout.py $(1) $(call final_odb,$(2))
 
-.PHONY: flat-timing measure measure-slvt measure-utilization measure-channels measure-m7 measure-clocks ir-top
+.PHONY: flat-timing measure measure-slvt measure-utilization measure-channels measure-m7 measure-clocks ir-top \
+  grid-picture
 
 flat-timing:
 	@FINAL_ROOT=$(FINAL_ROOT) REPORTS=$(BUILD_ROOT)/flat_timing MODES="$(FLAT_MODES)" \
@@ -304,6 +305,10 @@ flat-timing:
 # as its rails draw it. Sign-off's own check draws each strap's current at
 # one node in its middle, which no partition does.
 SIGNOFF_ROOT ?= $(BUILD_ROOT)/signoff
+
+# The top's grid over the second slice at its mid-height, from the final GDS
+grid-picture:
+	BUILD=$(FINAL_ROOT)/duskwing $(PYTHON_EXE) flow/top/grid_picture.py
 
 ir-top:
 	$(PYTHON_EXE) scripts/ir_top.py --odb $(FINAL_ROOT)/duskwing/6_final.odb --signoff $(SIGNOFF_ROOT) \
