@@ -218,14 +218,12 @@ $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/stamps/final.sha
 final_report = $(level_environment) THREADS=$($*_ROUTE_THREADS) MODE=$(1) CORNER=$(2) \
   openroad -no_splash -no_init -exit flow/final_report.tcl
 
-final_reports = $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/reports/6_final.$(mode).$(corner).timing.txt))
-
 $(BUILD_ROOT)/%/stamps/final_report.sha: $(BUILD_ROOT)/%/6_final.odb FORCE
 	$(check_level)
 	$(call stamp,$< $(BUILD_ROOT)/$*/6_final.spef $($*_VIEW_LIBS_SS) $($*_VIEW_LIBS_FF) flow/final_report.tcl \
 	  $(FLOW_SCRIPTS) $(wildcard constraints/$*.*.sdc),func shift SS FF)
 
-$(call final_reports,$(BUILD_ROOT)/%): $(BUILD_ROOT)/%/stamps/final_report.sha
+$(BUILD_ROOT)/%/reports/6_final.func.SS.timing.txt: $(BUILD_ROOT)/%/stamps/final_report.sha
 	$(call run,6_5_report_func_SS,$(call final_report,func,SS))
 	$(call run,6_6_report_func_FF,$(call final_report,func,FF))
 	$(call run,6_7_report_shift_SS,$(call final_report,shift,SS))
@@ -263,7 +261,7 @@ $(addprefix global-,$(PARTITIONS)): global-%: $(BUILD_ROOT)/%/3_2_stitch.odb ;
 place-%:     $(BUILD_ROOT)/%/reports/3_place.func.timing.txt ;
 cts-%:       $(BUILD_ROOT)/%/4_cts.odb ;
 route-%:     $(BUILD_ROOT)/%/5_2_route.odb ;
-final-%:     $(BUILD_ROOT)/%/6_final.odb $(call final_reports,$(BUILD_ROOT)/%) ;
+final-%:     $(BUILD_ROOT)/%/6_final.odb $(BUILD_ROOT)/%/reports/6_final.func.SS.timing.txt ;
 
 place: $(addprefix place-,$(LEVELS))
 
