@@ -65,7 +65,8 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_constraints $mode
 
-# The file's variables are taken before this script sets any of its own
+# The file's variables are taken at once, before this script's own names
+# can overwrite them
 set values [dict map {name definition} $definitions {set ::$name}]
 
 set figures [port_timing]
