@@ -9,7 +9,12 @@ source flow/platform.tcl
 # the repair commands changed 239 cells and the router began the 473 nets
 # again from 11,854 faults, which took as long as a full route.
 set step   $::env(STEP)
-set corner [expr {$step in {shift hold} ? "FF" : "SS"}]
+set corner [expr {$step eq "hold" ? "FF" : "SS"}]
+set mode   func
+if {$step eq "list"} {
+  set corner $::env(CORNER)
+  set mode   $::env(MODE)
+}
 set build  $::env(BUILD)
 set reports $build/reports
 
@@ -27,7 +32,7 @@ set_layers
 # The parasitics come before the constraints, whose port budgets pick their
 # reference register from the clock arrivals that they give
 read_spef $build/$::env(SPEF).spef
-if {$step eq "shift"} {
+if {$mode eq "shift"} {
   read_constraints shift
   time_shift_through_gates
 } else {
@@ -255,16 +260,24 @@ if {$step eq "slew"} {
 }
 
 # ============================================================================
-# Shift: hold misses of the shift mode
+# Hold lists of the other corners and modes
 # ============================================================================
 
+# The hold step times the functional mode at FF. The endpoints that miss
+# its margin in another mode or corner are listed here, one session each,
+# and the step lifts each endpoint from its worst slack over all of them.
+#
 # In shift the AXI inputs are timed from the mean arrival of every register,
 # and the AXI registers' clock comes about 23 ps after it at FF (P26), so
 # their hold misses there and not in the functional mode. Paths from
 # scan_en are left out: sign-off holds it constant in shift, and only this
 # session times it, from the timing that time_shift_through_gates gives it.
-if {$step eq "shift"} {
-  set channel [open $reports/5_4_shift_hold.txt w]
+#
+# Paths from clk_axi to clk_core registers miss first at SS, where the skew
+# between the two trees grows with the cell delays. In P31 ten scan inputs
+# of the monitors missed at SS by up to 9.1 ps, unseen by a step at FF.
+if {$step eq "list"} {
+  set channel [open $reports/5_4_hold_list.$mode.$corner.txt w]
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 5.0] {
     if {[get_full_name [get_property $path startpoint]] eq "scan_en"} continue
     puts $channel [format "%s %.2f" [pin_name [get_property $path endpoint]] [get_property $path slack]]
@@ -300,19 +313,22 @@ foreach line [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
-# The worst of each endpoint's slack in the two modes
+# The worst of each endpoint's slack over the modes and corners
 set hold_slack [dict create]
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
   dict set hold_slack [pin_name [get_property $path endpoint]] [get_property $path slack]
 }
-set channel [open $reports/5_4_shift_hold.txt]
-foreach line [split [string trim [read $channel]] "\n"] {
-  lassign $line name slack
-  if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
-    dict set hold_slack $name $slack
+foreach list $::env(HOLD_LISTS) {
+  set channel [open $reports/5_4_hold_list.$list.txt]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name slack
+    if {![dict exists $hold_slack $name] || $slack < [dict get $hold_slack $name]} {
+      dict set hold_slack $name $slack
+    }
   }
+  close $channel
 }
-close $channel
 set endpoints {}
 dict for {name slack} $hold_slack {
   lappend endpoints [list $name $slack]

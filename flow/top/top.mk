@@ -185,32 +185,50 @@ $(DUSKWING)/5_1_grt.odb: $(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/stamps/glo
 # ============================================================================
 
 # Threshold swaps for setup at SS, which keep the routing, slew repair at
-# SS, then buffers for hold at FF on the data pins that miss in either
-# mode. The slew and hold steps route again only the nets that they change.
+# SS, then buffers for hold at FF on the data pins that miss in any mode or
+# corner. The slew and hold steps route again only the nets that they
+# change.
 #
 # The hold step's route also moves neighbouring wires, clock nets among
 # them. In P28 it took 15.8 ps from a scan path between clk_axi and
-# clk_core and left 8 to 12 hold misses at sign-off, so the shift list and
-# the hold step run a second time on its result. A setup step then swaps
-# the cells of paths that the slew step's repeaters made late (P28: one
-# endpoint at -33.4 ps).
+# clk_core, and in P31 the second round's route doubled the resistance of
+# the clock root's net and took 17 ps from such paths, so the lists and the
+# hold step run three times, each on the last one's result. A setup step
+# then swaps the cells of paths that the slew step's repeaters made late
+# (P28: one endpoint at -33.4 ps).
 duskwing_ECO = $(level_environment) THREADS=$(duskwing_ROUTE_THREADS) \
   openroad -no_splash -no_init -exit flow/top/eco_route.tcl
 
 # HOLD_ECO=0 passes the slew step's database on unchanged by the hold step
 duskwing_HOLD_ECO ?= 1
 
+# One session for each list: the functional mode at SS and TT, and shift
+# at FF
+duskwing_HOLD_LISTS := func.SS func.TT shift.FF
+
+duskwing_LIST = STEP=list MODE=$(1) CORNER=$(2) SPEF=$(3) INPUT=$(3) OUTPUT=none \
+  VIEW_LIBS_TT="$(duskwing_VIEW_LIBS_TT)" $(duskwing_ECO)
+duskwing_HOLD = STEP=hold SPEF=$(1) INPUT=$(1) OUTPUT=$(2) HOLD_ECO=$(duskwing_HOLD_ECO) \
+  HOLD_LISTS="$(duskwing_HOLD_LISTS)" $(duskwing_ECO)
+
 $(DUSKWING)/stamps/eco_round.sha: $(BUILD_ROOT)/%/stamps/eco_round.sha: $(BUILD_ROOT)/%/5_3_eco.odb FORCE
-	$(call stamp,$< flow/top/eco_route.tcl $(FLOW_SCRIPTS) constraints/duskwing.func.sdc,$(duskwing_HOLD_ECO))
+	$(call stamp,$< flow/top/eco_route.tcl $(FLOW_SCRIPTS) constraints/duskwing.func.sdc \
+	  constraints/duskwing.shift.sdc $(duskwing_VIEW_LIBS_TT),$(duskwing_HOLD_ECO) $(duskwing_HOLD_LISTS))
 
 $(DUSKWING)/5_4_eco.odb: $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/eco_round.sha
 	$(call run,5_4_eco_setup,STEP=setup SPEF=5_3_eco INPUT=5_3_eco OUTPUT=5_4_setup $(duskwing_ECO))
 	$(call run,5_5_eco_slew,STEP=slew SPEF=5_3_eco INPUT=5_4_setup OUTPUT=5_4_slew $(duskwing_ECO))
-	$(call run,5_6_eco_shift,STEP=shift SPEF=5_4_slew INPUT=5_4_slew OUTPUT=none $(duskwing_ECO))
-	$(call run,5_7_eco_hold,STEP=hold SPEF=5_4_slew HOLD_ECO=$(duskwing_HOLD_ECO) INPUT=5_4_slew \
-	  OUTPUT=5_4_hold $(duskwing_ECO))
-	$(call run,5_8_eco_shift,STEP=shift SPEF=5_4_hold INPUT=5_4_hold OUTPUT=none $(duskwing_ECO))
-	$(call run,5_9_eco_hold,STEP=hold SPEF=5_4_hold HOLD_ECO=$(duskwing_HOLD_ECO) INPUT=5_4_hold \
-	  OUTPUT=5_4_hold_second $(duskwing_ECO))
-	$(call run,5_10_eco_setup,STEP=setup SPEF=5_4_hold_second INPUT=5_4_hold_second \
+	$(call run,5_6_list_func_SS,$(call duskwing_LIST,func,SS,5_4_slew))
+	$(call run,5_6_list_func_TT,$(call duskwing_LIST,func,TT,5_4_slew))
+	$(call run,5_6_list_shift_FF,$(call duskwing_LIST,shift,FF,5_4_slew))
+	$(call run,5_6_eco_hold,$(call duskwing_HOLD,5_4_slew,5_4_hold))
+	$(call run,5_7_list_func_SS,$(call duskwing_LIST,func,SS,5_4_hold))
+	$(call run,5_7_list_func_TT,$(call duskwing_LIST,func,TT,5_4_hold))
+	$(call run,5_7_list_shift_FF,$(call duskwing_LIST,shift,FF,5_4_hold))
+	$(call run,5_7_eco_hold,$(call duskwing_HOLD,5_4_hold,5_4_hold_second))
+	$(call run,5_8_list_func_SS,$(call duskwing_LIST,func,SS,5_4_hold_second))
+	$(call run,5_8_list_func_TT,$(call duskwing_LIST,func,TT,5_4_hold_second))
+	$(call run,5_8_list_shift_FF,$(call duskwing_LIST,shift,FF,5_4_hold_second))
+	$(call run,5_8_eco_hold,$(call duskwing_HOLD,5_4_hold_second,5_4_hold_third))
+	$(call run,5_9_eco_setup,STEP=setup SPEF=5_4_hold_third INPUT=5_4_hold_third \
 	  OUTPUT=5_4_eco $(duskwing_ECO))
