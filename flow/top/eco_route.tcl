@@ -329,6 +329,26 @@ foreach list $::env(HOLD_LISTS) {
   }
   close $channel
 }
+# Paths between clk_axi and clk_core registers are lifted to a margin of
+# their own. The step's route moves clock wires as well as its own nets, and
+# in P28 and P31 it took 15.8 and 17 ps from such paths, whose two clocks
+# come down different branches of the tree.
+set crossing_margin 20.0
+set crossing 0
+foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $crossing_margin] {
+  set launch  [get_property [get_property $path startpoint_clock] full_name]
+  set capture [get_property [get_property $path endpoint_clock] full_name]
+  if {$launch eq $capture} continue
+  set name   [pin_name [get_property $path endpoint]]
+  set lifted [expr {[get_property $path slack] - ($crossing_margin - $margin)}]
+  if {![dict exists $hold_slack $name] || $lifted < [dict get $hold_slack $name]} {
+    dict set hold_slack $name $lifted
+  }
+  incr crossing
+}
+puts "eco hold: $crossing endpoints between clocks under $crossing_margin ps"
+
 set endpoints {}
 dict for {name slack} $hold_slack {
   lappend endpoints [list $name $slack]
