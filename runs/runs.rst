@@ -48,6 +48,10 @@ P29  duskwing         routed    +38.2      0.0          +1.3  84       0     2,7
 P30  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
 P30  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
 P30  duskwing         routed    +38.2      0.0          +1.3  84       0     2,777.4
+P31  duskwing         routed    +28.1      0.0          -9.1  78       0     2,770.4
+P33  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
+P33  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
+P33  duskwing         routed    +27.9      0.0          +5.0  78       0     2,808.3
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -95,9 +99,17 @@ P30 is the release run, ``make signoff`` from a fresh clone at commit
 P28's for the partitions and P29's for the top. Its record is
 p30_release.rst.
 
+P31 built the top again from its floorplan on a copy of P30's build, with
+the mid-height band in its grid (commit 64ae81d). Its hold figure is the
+worst over the corners (SS). P32 was ``make signoff`` from a fresh clone at
+commit 49dfd26, stopped once both partitions were built, and P33 is ``make
+signoff`` at commit 941bed6 in the same clone and build. Their record is
+p31_p33_release.rst.
+
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
 flat and on the partitions' views and changed how the views are written
 (record: Partition views and the boundary hold misses). The second set the
 top's via stacks and M8 straps after P21 (record: Top grid, IR drop, via
-stacks and deck).
+stacks and deck). The grid study on P30's routed top chose the band
+(record: Top grid, mid-height band).

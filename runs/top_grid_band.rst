@@ -122,7 +122,7 @@ against 3%.
 ===============================================================================
 
 The top's flow ran again from the floorplan to global route on P30's
-partitions with the new grid (run P31, below). The figures are given in
+partitions with the new grid (run P31). The figures are given in
 the following table.
 
 ======================== ============ ============
@@ -154,7 +154,10 @@ The band costs 0.3% of M6's capacity, and global route is no worse.
 7 Not checked here
 ===============================================================================
 
-* The band's deck results, detailed route and sign-off come from the runs
-  that follow (P31 and the release run).
+* The band's detailed route and sign-off come from runs P31 and P33
+  (record: P31 to P33). A scratch stream of P31's floorplan database,
+  checked with the sections M5 to M9 of the platform's deck, found no marker
+  beyond the V5 and V7 cut rules that mark every stack of the old grid too
+  (25,656 each, 22,164 on P30's grid).
 * ASAP7 sets no current limits. The worst stack carries 1.37 mA in the
   command's model, 0.23 mA for each of its six cuts.
