@@ -190,8 +190,10 @@ VSS   band      5.4 mV         6.0 mV      1.0 mV    12.4 mV, 1.78%
 VDD   band      5.7 mV         6.0 mV      1.0 mV    12.7 mV, 1.81%
 ===== ========= ============== =========== ========= ===============
 
-The M9 pitch of 6.4 um is the least for 1.6 um pairs, and it brings a feed
-within 3.2 um of every M8 stack. The deck's results for the grid of P21
+The band's rows are the grid solver's on P30's routed top. On the band's
+own routed top (run P33) the sign-off command read 1.82% on VDD and 1.78%
+on VSS. The M9 pitch of 6.4 um is the least for 1.6 um pairs, and it
+brings a feed within 3.2 um of every M8 stack. The deck's results for the grid of P21
 are given in the run record Top grid, IR drop, via stacks and deck.
 
 5 Placement
