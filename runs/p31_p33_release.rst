@@ -126,8 +126,17 @@ read -0.7 ps. The misses stand in signoff/pending.
 Global route ended with 78 overflows and detailed route took 29 min. Port
 skew read 24.8 ps and the top's clock skew 48.1 ps in the command.
 
-The project's checks on P33's databases all passed, as given in the
-following table.
+P33 ran from 13:53 to 16:39 (2 h 46 min) and ended with one failed step,
+the top's sign-off::
+
+    signoff: duskwing_signoff: SIGNOFF FAIL duskwing (not signed off): 30 passed;
+             failed: electrical; not applicable: frozen, antenna, rebuilt
+    signoff: handoff passed (350 s)
+    signoff: 1 steps failed
+
+``make handoff`` wrote and read back every level's hand-off folder, with the
+stand-alone SDC and the partitions' output capacitance limits. The project's
+checks on P33's databases all passed, as given in the following table.
 
 ================= ==============================================================
 Check             Result
@@ -168,6 +177,8 @@ verdict                     OPEN (ir)    FAIL (slack) FAIL (slew)
   did, in the flow's own timing.
 * The seven slew faults were not repaired. A slew step after the hold
   rounds would route those nets again, and was not run.
+* The bus plan document still gives P30's measured bus table. P33's bus
+  report was written (bus_report passed) and not compared with it.
 * The flow's routed shift-mode reports read hold misses of about -260 ps
   at SS from scan_en into the slices. Sign-off holds scan_en constant in
   shift and passes hold there, as in P30, and this was left alone.
