@@ -193,9 +193,17 @@ $(DUSKWING)/5_1_grt.odb: $(BUILD_ROOT)/%/5_1_grt.odb: $(BUILD_ROOT)/%/stamps/glo
 # them. In P28 it took 15.8 ps from a scan path between clk_axi and
 # clk_core, and in P31 the second round's route doubled the resistance of
 # the clock root's net and took 17 ps from such paths, so the lists and the
-# hold step run three times, each on the last one's result. A setup step
-# then swaps the cells of paths that the slew step's repeaters made late
-# (P28: one endpoint at -33.4 ps).
+# hold step run three times, each on the last one's result.
+#
+# The hold rounds' route can lengthen a net that already had little slew
+# to spare. In P33 the third round rerouted three register file nets, each
+# driven by an INVx1, and seven pins behind them read up to 403 ps at SS, so
+# the slew step runs once more after the last round. On P33's database it
+# added 19 buffers on 8 nets and routed 28 nets again, and left no slew
+# fault at SS, TT or FF; the worst hold at FF fell from 5.0 to 1.9 ps
+# (slice_cfg_epsilon[108], whose feed it buffered). A setup step then swaps
+# the cells of paths that the slew step's repeaters made late (P28: one
+# endpoint at -33.4 ps; P33's database: -3.1 ps, 12 cells).
 duskwing_ECO = $(level_environment) THREADS=$(duskwing_ROUTE_THREADS) \
   openroad -no_splash -no_init -exit flow/top/eco_route.tcl
 
@@ -230,5 +238,7 @@ $(DUSKWING)/5_4_eco.odb: $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/eco
 	$(call run,5_8_list_func_TT,$(call duskwing_LIST,func,TT,5_4_hold_second))
 	$(call run,5_8_list_shift_FF,$(call duskwing_LIST,shift,FF,5_4_hold_second))
 	$(call run,5_8_eco_hold,$(call duskwing_HOLD,5_4_hold_second,5_4_hold_third))
-	$(call run,5_9_eco_setup,STEP=setup SPEF=5_4_hold_third INPUT=5_4_hold_third \
+	$(call run,5_9_eco_slew,STEP=slew SPEF=5_4_hold_third INPUT=5_4_hold_third \
+	  OUTPUT=5_4_slew_final $(duskwing_ECO))
+	$(call run,5_10_eco_setup,STEP=setup SPEF=5_4_slew_final INPUT=5_4_slew_final \
 	  OUTPUT=5_4_eco $(duskwing_ECO))
