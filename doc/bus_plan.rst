@@ -6,9 +6,8 @@ The top carries seven kinds of bus between its pins, its own registers and the
 five partitions. Every partition port is driven straight from a register or
 feeds a register through repeaters only, and every station is a plain
 register on ``clk_core``. The buses below are those of the routed top of run
-P27. Their latencies were measured per slice by the latency simulation
-(``make latency``) on the RTL and on the final netlists of P26's partitions
-and P27's top.
+P34. Their latencies were measured per slice by the latency simulation
+(``make latency``) on the RTL and on the final netlists of P34.
 
 1 Stations and latency
 ===============================================================================
@@ -32,8 +31,8 @@ monitor result 64    monitor k                    result_station[k] beside the  
                                                   register file
 ============== ===== ============================ ================================== =========
 
-The RTL and the final netlists of P26 and P27 gave the same latencies, as did
-those of P17 to P19 and of P22 and P25. The measured latency of each path is
+The RTL and the final netlists of P34 gave the same latencies, as did those
+of P17 to P19, P22, P25 to P27 and P33. The measured latency of each path is
 given per slice in the following table.
 
 =============================================== ======== ======== ======== ========
@@ -56,11 +55,11 @@ padded with hold buffers and is never removed.
 The partitions own M1 to M5 over their outlines, so the top's buses cross
 them on M6 (east-west) and M7 (north-south), and run on M2 to M5 only in the
 corridors and channels. M7 carries no signal inside its reserved bands. In
-run P27 ``make measure`` found 2,462 of 7,385 tracks reserved and no shape
+run P34 ``make measure`` found 2,462 of 7,385 tracks reserved and no shape
 inside them.
 
 ``scripts/bus_report.py`` measures each bus at the partition pins of the
-final database. Its figures for run P30 (equal to P29's) are given in the
+final database. Its figures for run P34 (equal to P33's within 1 um) are given in the
 following table, with the routed wire length, its share by layer and the
 repeaters (buffers and inverters, hold buffers included) between each pin
 and the register at its far end.
@@ -69,38 +68,37 @@ and the register at its far end.
 Bus                      Pins  Nets  Repeaters Length   M2   M3   M4   M5   M6   M7
                                                um       %    %    %    %    %    %
 ======================== ===== ===== ========= ======== ==== ==== ==== ==== ==== ====
-cancelled 0                 33   101        68      205    9   45   33   13    0    1
-cancelled 1                 33   130        97      165   21   58    5   15    0    1
-cancelled 2                 33   118        85      155   19   61    6   14    0    1
-cancelled 3                 33    88        55      139   12   59    3   26    0    0
-configuration and status   348   945       597   12,603   12    9   16   11   40   13
-receive 0                   33    74        41      179   22   68    4    6    0    0
+cancelled 0                 33   101        68      206    8   45   33   12    0    1
+cancelled 1                 33   130        97      165   19   58    6   14    0    2
+cancelled 2                 33   118        85      156   16   60    8   14    0    1
+cancelled 3                 33    88        55      137   12   60    3   25    0    0
+configuration and status   348   963       615   12,878   12    9   19   10   36   14
+receive 0                   33    74        41      179   21   68    4    6    0    0
 receive 1                   33    71        38      188   28   63    2    7    0    0
 receive 2                   33    66        33      197   34   57    2    7    0    0
 receive 3                   33    66        33      190   21   72    3    4    0    0
-reference 0                 33    66        33      158   16   71    4    9    0    0
+reference 0                 33    66        33      159   17   71    3    9    0    0
 reference 1                 33    67        34      158   18   73    3    7    0    0
 reference 2                 33    66        33      156   16   72    4    8    0    0
 reference 3                 33    66        33      158   16   70    4   10    0    0
-reference out               33    44        11      198    4   39   42   15    0    0
-reset                        5    10         5       35   42   54    1    4    0    0
-scan                        45   232       207   17,739   28   29   24    4   10    5
-transmit                    33   149       116      289   61   32    8    0    0    0
+reference out               33    60        27      207    4   34   41   21    0    0
+reset                        5    10         5       35   42   53    1    4    0    0
+scan                        45   229       204   17,528   28   29   24    5   10    4
+transmit                    33   148       115      289   61   32    8    0    0    0
 ======================== ===== ===== ========= ======== ==== ==== ==== ==== ==== ====
 
 The configuration bus runs the length of the die from the register file in
 the east region, 40% of it on M6 over the slices, and carries most of the
-repeaters. Its wire fell from 49,453 um in P25 to 12,335 um in P27 (12,603
-um in P30), a change whose cause has not been traced net by net. Reference
+repeaters. Its wire fell from 49,453 um in P25 to 12,335 um in P27 (12,878
+um in P34), a change whose cause has not been traced net by net. Reference
 3's wire fell from 2,382 um to 158 um, equal to the other slices' reference hops. In P25
 the inverter after each QN-only station flop had stayed where the placer
 first put the flop, 35 um west in the channel, so every bit ran there and
 back. The flow now moves the inverter with its station.
 
-Global route ended with 84 overflows in P28 and P30 (60 in P26, 147 in P25, 882 in
-P19), and the detailed router left no fault. The output of the reference
-partition carries 11 hold buffers in P30, which the post-route ECO's second
-hold step added.
+Global route ended with 78 overflows in P34 (84 in P28 and P30, 60 in P26,
+147 in P25, 882 in P19), and the detailed router left no fault. The output
+of the reference partition carries 27 repeaters in P34, against 11 in P30.
 
 3 Feedthroughs
 ===============================================================================

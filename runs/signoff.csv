@@ -13,19 +13,19 @@ canceller_slice,synth_cells,47768
 canceller_slice,timed_endpoints,18996
 canceller_slice,wire_length_um,203756
 duskwing,bench_cycles_per_sample,36
-duskwing,cell_area_um2,2777.45
+duskwing,cell_area_um2,2809.74
 duskwing,core_area_um2,75796.9
 duskwing,die_area_um2,76052.1
 duskwing,excepted_endpoints,1180
 duskwing,exceptions,10
-duskwing,hold_slack_ns,0.001303
+duskwing,hold_slack_ns,0.001862
 duskwing,max_delays_ns,2.71266
 duskwing,period_ns,0.90422
-duskwing,power_mw,235.888
-duskwing,setup_slack_ns,0.038209
+duskwing,power_mw,235.891
+duskwing,setup_slack_ns,0.029271
 duskwing,synth_cells,14732
 duskwing,timed_endpoints,14145
-duskwing,wire_length_um,272938
+duskwing,wire_length_um,273447
 reference_path,bench_cycles_per_sample,36
 reference_path,cell_area_um2,1349.13
 reference_path,core_area_um2,2750.84
