@@ -52,6 +52,9 @@ P31  duskwing         routed    +28.1      0.0          -9.1  78       0     2,7
 P33  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
 P33  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
 P33  duskwing         routed    +27.9      0.0          +5.0  78       0     2,808.3
+P34  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
+P34  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
+P34  duskwing         routed    +29.3      0.0          +1.9  78       0     2,809.7
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -105,6 +108,14 @@ worst over the corners (SS). P32 was ``make signoff`` from a fresh clone at
 commit 49dfd26, stopped once both partitions were built, and P33 is ``make
 signoff`` at commit 941bed6 in the same clone and build. Their record is
 p31_p33_release.rst.
+
+P34 is the release run of 1.1, ``make signoff`` from a fresh clone at commit
+0bb33bc with an empty build, every level from synthesis. Its partitions'
+figures equal P30's, and its top's equal P33's up to the last hold round.
+Its top's hold is the worst over both modes and the three corners (FF). P35
+is ``make signoff`` at commit e211015 in P34's clone and build, which found
+every level up to date and ran the sign-off command and the project's
+checks again. Their record is p34_p35_release.rst.
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
