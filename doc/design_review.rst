@@ -8,9 +8,9 @@ The first review was made before any RTL existed. The second review's table
 was entered in the repository with the first testbench, after the first RTL
 of every level had been committed, so the record does not show whether each
 of its fixes reached the plan before that RTL or the RTL after it. The
-station change after the first full layout pass had a review of its own. The
-bench runs named in the last column are runs of the top-level testbench
-(``+test=NAME``).
+station change after the first full layout pass had a review of its own, and
+so had ECO 1, which changes the top after release 1.1. The bench runs named in
+the last column are runs of the top-level testbench (``+test=NAME``).
 
 1 First review
 ===============================================================================
@@ -110,3 +110,57 @@ The review found the following sound:
   exception
 * the bus latencies (reference 3 cycles at every slice, receive 2, cancelled
   1, residual 2)
+
+4 Review of ECO 1
+===============================================================================
+
+ECO 1 adds the window flags of the residual power monitors (MON_FLAGS,
+Duskwing interface, section 4.3) and revision 2 to the top, as a change of the
+routed top database after release 1.1. The change was reviewed from the
+requirements, its plan, the interface and the specification, with the cases
+worked through the first draft of the plan, in which the flags were bits of
+STATUS. The findings are listed in the following table, with the fix that
+followed each.
+
+==== ================================================ ======== =========================================== ==========================
+Item Failing case                                     Severity Fix                                         Covered by
+==== ================================================ ======== =========================================== ==========================
+E1   with WINDOWS 0 = 7 and both flags 0 after a LO   serious  the east region's reset station clears the  flags_reset (core reset
+     read, a core reset takes the station word to 0            flags synchronously, a one-cycle path from  alone and AXI reset alone,
+     on edge 4; the register file, which the core              clk_core to clk_axi; while either reset is  flags set and WINDOWS
+     reset does not reach, sees WINDOWS change and             asserted the last WINDOWS seen is loaded    non-zero)
+     sets the READY flag of monitor 0                          from the station word
+E2   with MON_WINDOW 0 = 1, window n is seen on       serious  the flags get a register of their own,      flags_missed (windows
+     C + 2 and read as READY; window n + 1 replaces            MON_FLAGS at 0x00C, and STATUS stays as it  closing faster than reads,
+     it on C + 38 and sets MISSED; the LO read on              was; a LO read clears READY alone, and      MISSED against the model's
+     C + 40 returns n + 1 and clears both, so the              MISSED is cleared only by writing 1 (W1C),  count of windows never
+     loss of window n never shows                              the set winning on the same edge            returned, W1C on the edge
+                                                                                                           of a set)
+E3   the draft's rule for reads on edges C and C + 1  serious  the flags are defined on the station word   flags_edges (LO and
+     could not be built from the station word: a LO            as the register file samples it; a window   MON_FLAGS reads on every
+     read on C returns window n - 1 while the                  is seen on C + 2 or C + 3 by the phase of   edge from C - 2 to C + 4
+     register file samples the same word as on                 clk_axi, a LO read returns and clears what  in both clk_axi phases)
+     C - 2, and a read of the flags on C + 2 in one            its edge sampled, the clear wins over the
+     phase could not yet show a window closed on C             set, and a window seen while READY is 1
+                                                               sets MISSED
+E4   keeping every placed cell contradicted the       minor    every base cell that the ECO does not       frozen check of the ECO's
+     removal of the gates that the change replaces             remove keeps its place; removed cells are   sign-off configuration
+                                                               listed as exceptions of the frozen check,   duskwing_eco1
+                                                               with a reason
+E5   MON_WINDOW 0 written from 4 to 0 with three      minor    the stop takes effect once the write has    window_stop (MON_WINDOW
+     samples counted; with the write response on edge          reached the monitor, at most 24 cycles      written to 0 one sample
+     E, a sample at the pin on E + 4 still counts              after the write response; a close within    before a close)
+     under W = 4, closes the window by E + 16 and              that time is stated as allowed
+     sets READY while MON_WINDOW reads 0
+==== ================================================ ======== =========================================== ==========================
+
+The review found the following sound:
+
+* the ID change, which touches only the read path
+* the comparison of WINDOWS, which misses no close, since at most one close
+  falls between two ``clk_axi`` edges, the wrap from 65535 to 0 included
+* the path from the result station to the flags, a one-cycle path like the
+  read path of the base
+* LO and HI still taken from one station word
+* the new registers beside the register file, which shift in scan with the
+  clock gate's test enable

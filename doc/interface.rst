@@ -8,6 +8,12 @@ cancelled subband streams. Software configures it over AXI4-Lite and reads one
 residual power figure per subband. The arithmetic that fixes each output bit
 is given in the Duskwing datapath arithmetic.
 
+This edition describes revision 2, which is release 1.1 with ECO 1 made in the
+top. Revision 2 adds the window flags (register MON_FLAGS, section 4.3), and
+its ID reads 0x44570002. Release 1.1 reads 0x44570001 in ID and leaves address
+0x00C unmapped. Every other figure in this document, the timing budgets and
+latencies included, is that of release 1.1, which the ECO leaves unchanged.
+
 1 Clocks
 ===============================================================================
 
@@ -160,6 +166,8 @@ Access                                            Resp    Effect
 ================================================= ======= =====================
 read of a mapped register                         OKAY    register value
 write of a writable register                      OKAY    strobed bytes written
+write of MON_FLAGS                                OKAY    strobed MISSED bits
+                                                          written with 1 cleared
 write of a protected register while its unit runs SLVERR  none
 write of a read-only register                     SLVERR  none
 read or write of an unmapped address              SLVERR  none, read data 0
@@ -177,6 +185,12 @@ register in one cycle therefore return the old value if the read goes first
 and the new value otherwise. The slave holds ``axi_bvalid`` or ``axi_rvalid``
 until the master takes the response.
 
+A transfer is served on the ``clk_axi`` edge after which its ``axi_bvalid`` or
+``axi_rvalid`` is first high. A write takes effect on that edge, and a read
+returns the values that the registers held just before it. When no response
+is held and no other transfer waits, a transfer is served on the ``clk_axi``
+edge after the one that took its address and, for a write, its data.
+
 4.2 Register map
 -------------------------------------------------------------------------------
 
@@ -185,9 +199,10 @@ The registers are listed in the following table, where slice k is 0 to 3.
 ============== =============== ==== ========== ==================================
 Address        Name            Mode Reset      Contents
 ============== =============== ==== ========== ==================================
-0x000          ID              RO   0x44570001 block identifier
+0x000          ID              RO   0x44570002 block identifier, revision 2
 0x004          CONTROL         RW   0          enables and adaptation
 0x008          STATUS          RO   0          running flags
+0x00C          MON_FLAGS       W1C  0          window flags of the monitors
 0x010          REF_DELAY       RWP  0          coarse and fine delay
 0x100 + 0x20k  NCO_STEP k      RWP  0          NCO phase step per transmit sample
 0x104 + 0x20k  MU k            RWP  0          step size, bits 15:0
@@ -198,9 +213,10 @@ Address        Name            Mode Reset      Contents
 ============== =============== ==== ========== ==================================
 
 RWP registers are protected (section 4.1). REF_DELAY is protected by REF_EN
-and the slice registers by SLICE_EN bit k. Bits outside the fields read as 0
-and ignore writes. The fields of CONTROL, STATUS, REF_DELAY and MON_POWER_HI
-are given in the following table.
+and the slice registers by SLICE_EN bit k. MON_FLAGS is read-only except that
+writing 1 to a MISSED bit clears it (W1C). Bits outside the fields read as 0
+and ignore writes. The fields of CONTROL, STATUS, MON_FLAGS, REF_DELAY and
+MON_POWER_HI are given in the following table.
 
 ============== ======= ================ =========================================
 Register       Bits    Field            Meaning
@@ -210,6 +226,10 @@ CONTROL        4:1     SLICE_EN         slice enables, bit 1 for slice 0
 CONTROL        8:5     ADAPT            tap adaptation, bit 5 for slice 0
 STATUS         0       REF_RUN          reference path initialized and enabled
 STATUS         4:1     SLICE_RUN        slice initialized and enabled
+MON_FLAGS      3:0     READY            window not yet returned, bit 0 for
+                                        monitor 0
+MON_FLAGS      7:4     MISSED           window never returned, bit 4 for
+                                        monitor 0
 REF_DELAY      7:0     COARSE           whole samples, 0 to 255
 REF_DELAY      13:8    FINE             sixty-fourths of a sample, 0 to 63
 MON_POWER_HI   15:0    POWER_HIGH       residual power bits 47:32
@@ -248,6 +268,84 @@ C + 2 or later returns the new one, whichever phase ``clk_axi`` has. LO and
 the copy behind HI always come from one station word, so a read returns the
 old or the new window as a whole, never a mix of the two.
 
+MON_FLAGS tells software for each monitor whether a window waits to be read
+and whether one was lost. The register file samples the station word of every
+monitor on every ``clk_axi`` edge, and a window is seen on the first
+``clk_axi`` edge on which the sampled WINDOWS differs from the WINDOWS sampled
+on the ``clk_axi`` edge before. That is edge C + 2 when ``clk_axi`` rises on
+edge C, and edge C + 3 when it rises on C + 1, 13 or 14 cycles after the
+window's last cancelled sample was at the pin. Closes of one monitor are at
+least 36 cycles apart, so every window is seen, the wrap of WINDOWS from 65535
+to 0 included.
+
+READY k is set when a window of monitor k is seen, and a MON_POWER_LO k read
+clears it, since that read returns the window sampled on the edge that serves
+it. MISSED k is set when a window is seen while READY k is 1, because the
+window that set READY k can then no longer be read, and it is cleared only by
+a MON_FLAGS write or a reset. The value of each flag after a ``clk_axi`` edge
+is given in the following table, where the first condition that holds on the
+edge applies. "Before" is the flag's value just before the edge.
+
+======== ================================================= ====================
+Flag     Condition on the edge                             Value after the edge
+======== ================================================= ====================
+READY k  either reset clears the flags (section 6)         0
+READY k  MON_POWER_LO k read served                        0
+READY k  window of monitor k seen                          1
+READY k  none of the above                                 before
+MISSED k either reset clears the flags (section 6)         0
+MISSED k window of monitor k seen and READY k 1 before     1
+MISSED k MON_FLAGS write served with byte 0 strobed and    0
+         bit 4 + k written with 1
+MISSED k none of the above                                 before
+======== ================================================= ====================
+
+On an edge on which a window is both seen and returned by a MON_POWER_LO k
+read, READY k is therefore 0 after the edge, and MISSED k is set if READY k
+was 1 before it, since the read returns the new window. A MON_FLAGS write on
+the edge that sets MISSED k leaves it at 1. The flags of the other monitors
+do not change on a MON_POWER_LO k read, and reads of MON_POWER_HI, MON_FLAGS
+and STATUS change no flag. A MON_FLAGS read returns the flags as they were
+just before the edge that serves it, so a flag that changes on a ``clk_axi``
+edge is first read on the next one.
+
+The outcome of one read of monitor k served near a close on edge C is listed
+in the following table for both phases of ``clk_axi``, with READY k 0 before
+the close and no other read of monitor k. Old and new are the window before
+the close and the window that closes, and each of the two read columns gives
+the outcome of that read alone.
+
+======= ============ ========== ======================= =======================
+Served  clk_axi      LO read    READY k after the LO    MON_FLAGS read
+on edge rises on     returns    read                    returns READY k
+======= ============ ========== ======================= =======================
+C - 2   C            old        1, set on C + 2         0
+C - 1   C + 1        old        1, set on C + 3         0
+C       C            old        1, set on C + 2         0
+C + 1   C + 1        old        1, set on C + 3         0
+C + 2   C            new        0, the read wins        0
+C + 3   C + 1        new        0, the read wins        0
+C + 4   C            new        0, cleared on C + 4     1
+C + 5   C + 1        new        0, cleared on C + 5     1
+======= ============ ========== ======================= =======================
+
+With READY k 1 before the close, MISSED k is set on the edge on which the
+window is seen, C + 2 or C + 3, unless a MON_POWER_LO k read served before that
+edge has cleared READY k. A read served from C - 2 to C + 1 returns the window
+that set READY k, so MISSED k stays 0 and READY k is set again. A read served
+on C + 2 or C + 3 returns the new window, and MISSED k is set. A MON_FLAGS read
+shows MISSED k from C + 4 or C + 5.
+
+A MON_WINDOW write reaches the monitor at most 24 cycles after its write
+response (section 6.3). A write of 0 stops the monitor only then, and a sample
+that the monitor took before the stop is still summed. A window can therefore
+close up to 24 cycles after the write response of MON_WINDOW k = 0, and it
+moves its result, increments WINDOWS and sets the flags like any other window.
+Once the monitor has stopped, no window closes until MON_WINDOW k is written
+with W > 0. No window closes either while slice k sends no cancelled samples.
+In both cases the result and WINDOWS keep their values, and so do the flags,
+apart from what reads and writes do to them.
+
 5 Operation
 ===============================================================================
 
@@ -285,12 +383,24 @@ each partition's registers, behind its own reset input register, on the sixth.
 
 From the seventh cycle with ``rst_core_n`` low, every ``clk_core`` register has
 returned to its reset value, all valid outputs are low, and no sample is
-accepted. The register file keeps its values, and AXI transfers go on. STATUS
-and each monitor's result and WINDOWS read 0 from the fifth edge after
-``rst_core_n`` falls, and the results stay 0 after the reset until a window
-closes. Reads served on the first four edges may return the values from
-before the reset. The holding register behind MON_POWER_HI is in the AXI
-domain and keeps what the last MON_POWER_LO read captured.
+accepted. The register file keeps its values, except the window flags, and
+AXI transfers go on. STATUS, MON_FLAGS and each monitor's result and WINDOWS
+read 0 from the fifth edge after ``rst_core_n`` falls, and the results stay 0
+after the reset until a window closes. Reads served on the first four edges
+may return the values from before the reset. The holding register behind
+MON_POWER_HI is in the AXI domain and keeps what the last MON_POWER_LO read
+captured.
+
+The core reset reaches the window flags from the reset station of the top's
+east region. The flags of every monitor are cleared on every ``clk_axi`` edge
+from the third ``clk_core`` edge after ``rst_core_n`` falls up to and
+including the fourth edge after it rises, the first clearing edge being edge
+3 or 4 by the phase of ``clk_axi``. A window seen on edge 1 or 2 of the reset
+still sets its flags, and a MON_FLAGS read served after that edge and no later
+than edge 4 returns them. WINDOWS returns to 0 between the clearing edges,
+so the return sets no flag, and no window can close before the clearing ends.
+After a core reset a flag is therefore set only by a window that closes after
+the reset.
 
 6.2 AXI reset
 -------------------------------------------------------------------------------
@@ -304,6 +414,17 @@ itself, before the next rising edge of ``clk_axi``, except in test mode, where
 they follow their registers alone. CONTROL then reads 0, so every unit is
 disabled as in section 5. The core datapath otherwise goes on, and the
 monitors keep their results.
+
+The window flags of every monitor are cleared on every ``clk_axi`` edge from
+the first after ``rst_axi_n`` falls up to and including the second after it
+rises, called R here, and MON_FLAGS reads 0 after the reset. On each of these
+edges the register file also takes the station word's WINDOWS as the last one
+seen, so that the windows from before the reset set no flag. A window seen on
+R or earlier sets no flag, and a window seen after R sets READY k as usual.
+In either phase of ``clk_axi`` that holds for a close on edge C = R - 1 or
+later (section 4.3). MON_WINDOW returns to 0 with the reset, so a window can
+still close up to 24 cycles after the first clearing edge, as after a write of
+0, and it sets READY k if it is seen after R.
 
 6.3 Lengths and initialization
 -------------------------------------------------------------------------------
@@ -348,7 +469,10 @@ REF_EN write response to the first accepted tx sample      263
 
 The testbench keeps samples and reads clear of these windows. Both resets
 together act as each alone, with the slave accepting its first transfer after
-its own synchronizer.
+its own synchronizer. The window flags are cleared on every ``clk_axi`` edge
+on which either reset clears them. After both resets MON_FLAGS reads 0, and a
+flag is set only by a window that closes after the core reset and is seen
+after R (section 6.2).
 
 7 Concurrent events
 ===============================================================================
@@ -373,6 +497,27 @@ core reset                                       reset
 MON_POWER_LO read from the fifth edge of a core  0, with WINDOWS 0
 reset
 MON_WINDOW written while a window runs           new W from the next sample
+MON_WINDOW k written to 0 within 24 cycles       the window can still close and
+before a close                                   set READY k, and MISSED k if
+                                                 READY k was 1; no later window
+window of monitor k seen on the edge of a        the new window returned,
+MON_POWER_LO k read                              READY k 0, MISSED k set if
+                                                 READY k was 1
+second window of monitor k seen before any       MISSED k set, READY k stays 1
+MON_POWER_LO k read
+MON_FLAGS write of 1 to MISSED k on the edge     OKAY, MISSED k stays 1
+that sets MISSED k
+MON_FLAGS read on the edge that sets a flag      the flags before that edge
+close seen on edge 1 or 2 of a core reset        flags set, read up to edge 4,
+                                                 0 from the fifth edge
+close seen on edge 3 or later of a core reset    no flag set
+core reset released                              no window closes before the
+                                                 flags' clear ends (section 6.1)
+close seen on the first clk_axi edge of an AXI   no flag set
+reset
+close on edge R - 2 or earlier, R the second     no flag set
+clk_axi edge after rst_axi_n rises
+close on edge R - 1 or later of an AXI reset     READY k set on C + 2 or C + 3
 core reset during an AXI transfer                transfer completes
 AXI reset during a frame                         slice disabled (section 5)
 ================================================ ==============================
