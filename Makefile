@@ -254,6 +254,7 @@ synth-duskwing floorplan-duskwing place-duskwing:
 endif
 
 include flow/handoff.mk
+include flow/eco1/eco1.mk
 
 synth-%:     $(BUILD_ROOT)/%/1_synth.v ;
 floorplan-%: $(BUILD_ROOT)/%/2_floorplan.odb ;

@@ -45,6 +45,10 @@ signoff_step reference_path_function  signoff/reference_path.toml  --only lock,d
 signoff_step canceller_slice_function signoff/canceller_slice.toml --only lock,design,bench
 step model_selftest python3 model/selftest.py
 
+# The top after ECO 1, from its patches applied to a copy of the sources
+step eco1_source make eco1-source
+signoff_step duskwing_eco1_function   signoff/duskwing_eco1.toml   --only lock,design,bench,coverage,mutants
+
 # ==============================================================================
 # Flow through global placement of the slice
 # ==============================================================================

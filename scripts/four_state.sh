@@ -6,7 +6,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/four_state
+# SOURCE_ROOT points the check at a patched copy of the sources
+root=${SOURCE_ROOT:-.}
+out=${FOUR_STATE_OUT:-build/four_state}
 rm -rf $out
 mkdir -p $out
 
@@ -16,9 +18,9 @@ fail() {
     exit 1
 }
 
-rtl=$(ls rtl/common/*.sv rtl/reference/*.sv rtl/slice/*.sv rtl/top/*.sv)
-macros="rtl/macro_models/fakeram7_256x32.sv rtl/macro_models/fakeregfile_64x64.sv"
-cell=tests/cases/four_state/clock_gate_cell.v
+rtl=$(ls $root/rtl/common/*.sv $root/rtl/reference/*.sv $root/rtl/slice/*.sv $root/rtl/top/*.sv)
+macros="$root/rtl/macro_models/fakeram7_256x32.sv $root/rtl/macro_models/fakeregfile_64x64.sv"
+cell=$root/tests/cases/four_state/clock_gate_cell.v
 
 # ------------------------------------------------------------------------------
 # Elaborated RTL as plain Verilog
@@ -43,7 +45,7 @@ yosys -q -l $out/yosys.log -p "
 # ------------------------------------------------------------------------------
 
 iverilog -g2012 -o $out/sim -s four_state_tb \
-    $out/duskwing.v $macros $cell tests/four_state_tb.sv > $out/iverilog.log 2>&1 \
+    $out/duskwing.v $macros $cell $root/tests/four_state_tb.sv > $out/iverilog.log 2>&1 \
     || fail "Icarus could not compile the bench" iverilog.log
 
 vvp -n $out/sim "$@" > $out/sim.log 2>&1

@@ -54,15 +54,23 @@ step duskwing_signoff signoff run signoff/duskwing.toml
 verdict duskwing_signoff
 
 # ==============================================================================
-# Project checks
+# ECO 1 on the base's routed top
 # ==============================================================================
 
-step four_state   scripts/four_state.sh
-step scan_shift   make scan-shift
-step latency      make latency
-step flat_timing  make flat-timing
-step ir_top       make ir-top
-step measurements make measure
+step duskwing_eco1_build make eco1
+step duskwing_eco1_signoff signoff run signoff/duskwing_eco1.toml
+verdict duskwing_eco1_signoff
+
+# ==============================================================================
+# Project checks, on the ECO's top with the partitions
+# ==============================================================================
+
+step four_state   make eco1-four-state
+step scan_shift   make eco1-scan-shift
+step latency      make eco1-latency
+step flat_timing  make eco1-flat-timing
+step ir_top       make eco1-ir-top
+step measurements make eco1-measure
 
 # ==============================================================================
 # Hand-off views and the bus plan's table
@@ -70,7 +78,7 @@ step measurements make measure
 
 step handoff      make handoff
 step bus_report   openroad -python -no_splash -exit scripts/bus_report.py \
-                  build/duskwing/6_final.odb $out/bus_report.txt
+                  build/duskwing_eco1/6_final.odb $out/bus_report.txt
 
 failed=$(grep -c "FAILED" $summary)
 echo "signoff: $failed steps failed" | tee -a $summary
