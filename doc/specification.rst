@@ -14,6 +14,12 @@ each transmit chain. The block is implemented in ASAP7 and closes at
 The ports, registers, link timing and resets are given in the Duskwing
 interface, and every output bit in the Duskwing datapath arithmetic.
 
+This edition describes revision 2, which is release 1.1 with ECO 1 made in the
+routed top (section 4). The partitions, pins, outline, grid, buses and clock
+structure are release 1.1's, and so are the figures of the sections that
+follow section 4, which were measured on release 1.1 and which the ECO leaves
+in place.
+
 1 Structure
 ===============================================================================
 
@@ -141,6 +147,17 @@ static while the unit is enabled, which the register file enforces. The four
 residual power monitors run on clk_core and accumulate \|e\|^2 of each slice
 over a programmable window. A result is 48 bits wide and is read as two
 words, and reading the low word captures the high word.
+
+Revision 2 adds a READY and a MISSED flag for each monitor in the register
+MON_FLAGS, so that software finds a new window of any monitor with one read
+and can tell when a window was never returned. The register file compares the
+WINDOWS count of each result station word with the last one it sampled on
+every clk_axi edge. Both resets clear the flags, the core reset through the
+east region's reset station, because the station word's return to 0 would
+otherwise look like a closed window. The flags add 72 registers beside the
+register file, 64 of them the copies of the last WINDOWS seen. They were made
+as an ECO on release 1.1's routed top, with every base cell that the change
+does not replace in its place.
 
 5 Clocking
 ===============================================================================
