@@ -47,6 +47,7 @@ step model_selftest python3 model/selftest.py
 
 # The top after ECO 1, from its patches applied to a copy of the sources
 step eco1_source make eco1-source
+step eco1_model_selftest python3 build/duskwing_eco1/src/model/selftest.py
 signoff_step duskwing_eco1_function   signoff/duskwing_eco1.toml   --only lock,design,bench,coverage,mutants
 
 # ==============================================================================
