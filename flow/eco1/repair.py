@@ -59,10 +59,29 @@ with open(f"{reports}/eco1_endpoints.txt") as handle:
 # Slack of each ECO endpoint in one mode and corner
 # ============================================================================
 
+# The route of the change also moves neighbouring wires. In the first run
+# it took the base's worst hold path at FF (slice_cfg_epsilon[108]) from
+# +1.9 to -0.2 ps, so every endpoint now below the base's own worst hold
+# slack is listed with the ECO's endpoints. Paths from scan_en are left
+# out, as in the base's lists: sign-off holds it constant in shift.
+floor = 1.0
+
 if step == "list":
     lines = []
     for name in endpoints:
         lines.append(f"{name} {tcl(f'endpoint_slack {{{name}}} min')} {tcl(f'endpoint_slack {{{name}}} max')}")
+    others = tcl(f"""
+      set names {{}}
+      foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \\
+                      -slack_max {floor}] {{
+        if {{[get_full_name [get_property $path startpoint]] eq "scan_en"}} continue
+        lappend names [get_full_name [get_property $path endpoint]]
+      }}
+      join $names "\\n"
+    """).split()
+    for name in sorted(set(others) - {name.replace("\\", "") for name in endpoints}):
+        lines.append(f"{name} {tcl(f'endpoint_slack {{{name}}} min')} {tcl(f'endpoint_slack {{{name}}} max')}")
+        print(f"eco1 list {mode} {corner}: base endpoint {name} under {floor} ps")
     with open(f"{reports}/eco1_list.{mode}.{corner}.txt", "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eco1 list {mode} {corner}: {len(lines)} endpoints, worst hold "
@@ -87,6 +106,7 @@ for listed in os.environ["HOLD_LISTS"].split():
     with open(f"{reports}/eco1_list.{listed}.txt") as handle:
         for line in handle:
             name, hold_slack, setup_slack = line.split()
+            name = name.replace("\\", "")
             if hold_slack != "none":
                 hold[name] = min(float(hold_slack), hold.get(name, math.inf))
             if setup_slack != "none" and listed.endswith(".SS"):
@@ -104,7 +124,11 @@ for name, slack in sorted(hold.items()):
         skipped.append(f"{name} hold {slack:.1f} setup {room}")
         continue
     inst_name, pin_name = name.rsplit("/", 1)
-    term = block.findInst(inst_name.replace("\\\\", "\\")).findITerm(pin_name)
+    inst = block.findInst(inst_name)
+    if inst is None:
+        inst = block.findInst(inst_name.replace("[", "\\[").replace("]", "\\]"))
+    assert inst is not None, f"no cell for {name}"
+    term = inst.findITerm(pin_name)
     feed = term.getNet()
     term.disconnect()
     box = term.getBBox()
