@@ -214,5 +214,55 @@ if {![dict size $expected]} {
   error "$::env(PORTS): no figure at [join $corners {, }]"
 }
 
-report_read $sdc OpenSTA [format "clocks %s, no warnings, %d port figures within %.4f ps of the original" \
-  [join [lsort [lmap clock [all_clocks] {get_name $clock}]] {, }] [dict size $expected] $largest]
+# Every port is either compared or named. A port without a figure in either
+# file must be reached by no clocked path here: a clock source, whose paths
+# are the clock's own or a generated clock's source path, a port that only
+# unclocked paths reach (a constant, or a reset under set_max_delay) or a
+# port that no path reaches at all. A clocked path to a port without a
+# figure, or a path whose tag can't be read, fails the check.
+set compared {}
+foreach key [dict keys $expected] {
+  dict incr compared [lindex $key 0]
+}
+set unreached {}
+set netlist_ports {}
+foreach port [get_ports *] {
+  dict set netlist_ports [get_full_name $port] $port
+}
+foreach name [lsort -dictionary [dict keys $netlist_ports]] {
+  if {[dict exists $compared $name]} {
+    puts [format "port  %-26s compared, %d figures" $name [dict get $compared $name]]
+    continue
+  }
+  set kinds {}
+  foreach vertex [[sta::get_port_pin [dict get $netlist_ports $name]] vertices] {
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set tag [[$paths next] tag]
+          if {[regexp {^\S+ \S+ \S+ \S+ [v^] \((clock|genclk)\M} $tag]} {
+            dict set kinds clock 1
+          } elseif {[regexp {^\S+ \S+ \S+ unclocked\M} $tag]} {
+            dict set kinds unclocked 1
+          } elseif {[regexp {^\S+ \S+ \S+ \S+ [v^] clk_src} $tag]} {
+            error "$sdc: $name is reached by a clocked path ($tag), and neither file gives it a figure"
+          } else {
+            error "$sdc: $name is reached by a path of an unknown kind ($tag)"
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  set kinds [lsort [dict keys $kinds]]
+  set reason [expr {[llength $kinds] ? "[join $kinds { and }] paths only" : "no path"}]
+  puts [format "port  %-26s reached by no clocked path (%s)" $name $reason]
+  lappend unreached $name
+}
+set total [expr {[dict size $compared] + [llength $unreached]}]
+
+report_read $sdc OpenSTA [format "clocks %s, no warnings, %d of %d ports compared in %d figures within %.4f ps\
+  of the original, %d reached by no clocked path: %s" \
+  [join [lsort [lmap clock [all_clocks] {get_name $clock}]] {, }] [dict size $compared] $total \
+  [dict size $expected] $largest [llength $unreached] [expr {[llength $unreached] ? [join $unreached {, }] : "none"}]]

@@ -54,6 +54,162 @@ if {$corner eq "SS"} {
 }
 
 # =============================================================================
+# M7 reservation in the abstract
+# =============================================================================
+
+# write_abstract_lef obstructs M7 over the whole outline, which hides the
+# tracks that the top's blockage bands keep for buses crossing the block.
+# M7 is obstructed instead by the level's own M7 metal and by one wire of the
+# layer's width on each track outside the bands. One wide rectangle between
+# two bands would take the wide-metal spacing of 0.072 um and close the edge
+# track of each band. A level without M7 blockages keeps its abstract as
+# written.
+set block [ord::get_db_block]
+set m7    [[ord::get_db_tech] findLayer M7]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+set bands [lsort -unique $bands]
+
+proc via_boxes {via origin layer} {
+  lassign $origin x y
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $layer} {
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+if {$corner eq "SS" && [llength $bands]} {
+  set die    [$block getDieArea]
+  set dbu    [$block getDbUnitsPerMicron]
+  set half   [expr {[$m7 getWidth] / 2}]
+  set tracks [[$block findTrackGrid $m7] getGridX]
+
+  # Special and routed M7 shapes, vias included
+  set metal {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lappend metal {*}[via_boxes $via [$box getViaXY] $m7]
+        } elseif {[$box getTechLayer] eq $m7} {
+          lappend metal [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set step  [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        set shape [$step cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend metal {*}[via_boxes $via [$shape getViaXY] $m7]
+        } elseif {[$shape getTechLayer] eq $m7} {
+          lappend metal [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+
+  # Tracks outside the bands, as measure_layout.py counts them
+  set closed {}
+  foreach x $tracks {
+    set reserved 0
+    foreach band $bands {
+      if {[lindex $band 0] < $x && $x < [lindex $band 1]} {
+        set reserved 1
+        break
+      }
+    }
+    if {!$reserved} {
+      lappend closed $x
+    }
+  }
+
+  # Shapes that lie within a closed track's wire are left out, and the rest
+  # are merged along each column.
+  set columns {}
+  foreach box [lsort -unique $metal] {
+    lassign $box x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    if {$x0 >= $x - $half && $x1 <= $x + $half && [lsearch -sorted -integer $closed $x] >= 0} continue
+    dict lappend columns "$x0 $x1" [list $y0 $y1]
+  }
+  set rectangles [lmap x $closed {
+    list [expr {max($x - $half, [$die xMin])}] [$die yMin] [expr {min($x + $half, [$die xMax])}] [$die yMax]
+  }]
+  dict for {column spans} $columns {
+    lassign $column x0 x1
+    set bottom ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$bottom ne "" && $y0 <= $top} {
+        set top [expr {max($top, $y1)}]
+        continue
+      }
+      if {$bottom ne ""} {
+        lappend rectangles [list $x0 $bottom $x1 $top]
+      }
+      lassign $span bottom top
+    }
+    lappend rectangles [list $x0 $bottom $x1 $top]
+  }
+
+  # The abstract's origin is the die's lower left corner
+  set digits [string length [expr {$dbu - 1}]]
+  set lines  [lmap box [lsort -integer -index 0 [lsort -integer -index 1 $rectangles]] {
+    lassign $box x0 y0 x1 y1
+    format "     RECT  %.${digits}f %.${digits}f %.${digits}f %.${digits}f ;" \
+      [expr {double($x0 - [$die xMin]) / $dbu}] [expr {double($y0 - [$die yMin]) / $dbu}] \
+      [expr {double($x1 - [$die xMin]) / $dbu}] [expr {double($y1 - [$die yMin]) / $dbu}]
+  }]
+
+  set lef $views/$level.lef
+  set channel [open $lef]
+  set text [split [read $channel] "\n"]
+  close $channel
+  set obs   [lsearch -exact $text "  OBS"]
+  set layer [lsearch -exact -start $obs $text "    LAYER M7 ;"]
+  set end   [lsearch -exact -start $obs $text "  END"]
+  if {$obs < 0 || $layer < 0 || $layer > $end} {
+    error "$lef: no M7 obstruction"
+  }
+  set last $layer
+  while {[string match "     RECT *" [lindex $text $last+1]]} {
+    incr last
+  }
+  if {$last == $layer} {
+    error "$lef: no rectangle in the M7 obstruction"
+  }
+  set text [lreplace $text $layer+1 $last {*}$lines]
+  set channel [open $lef w]
+  puts -nonewline $channel [join $text "\n"]
+  close $channel
+  puts [format "M7 obstruction: %d bands, %d of %d tracks closed, %d metal shapes, %d rectangles" \
+    [llength $bands] [llength $closed] [llength $tracks] [llength [lsort -unique $metal]] [llength $lines]]
+}
+
+# =============================================================================
 # Insertion delay
 # =============================================================================
 
@@ -353,3 +509,101 @@ set channel [open $views/$level.$corner.lib w]
 puts $channel [join $library "\n"]
 close $channel
 file delete $model
+
+# =============================================================================
+# Hand-off clock to output at FF
+# =============================================================================
+
+# The model's arcs are timed without the wire of the output net, and the FF
+# shift above is read without it as well, so the FF arcs come out early by
+# the net's own capacitance and by its resistance into the load. On the
+# reference partition they were 0.2 to 0.8 ps early at 1.44 fF and up to
+# 12.5 ps at 92.16 fF. The hand-off copy of the FF view takes each arc from
+# the earliest arrival at the pin, timed with the routed SPEF at each load
+# of the table. The flow's FF view above is left as it is, since the top's
+# flow was built on the partitions' views.
+#
+# OpenSTA keeps the reduced parasitics of the first timing, and set_load
+# alone then leaves the wire's delay as it was, so the SPEF is read again
+# for every load.
+if {$corner eq "FF"} {
+  set loads {}
+  set type  ""
+  set table ""
+  foreach line $library {
+    regexp {timing_type : (\w+);} $line -> type
+    regexp {^\s*(\w+)\((\w+)\) \{} $line -> table
+    if {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+        && [regexp {^\s*index_1\("(.*)"\);} $line -> index]} {
+      lappend loads {*}[lmap load [split $index ","] {string trim $load}]
+    }
+  }
+  if {![llength $loads]} {
+    error "$level.FF.lib: no clock-to-output table"
+  }
+
+  set arrivals {}
+  foreach load [lsort -real -unique $loads] {
+    set_load $load [all_outputs]
+    read_spef $::env(BUILD)/6_final.spef
+    sta::worst_slack_cmd max
+    foreach port [all_outputs] {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach edge {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+        if {$path ne "NULL"} {
+          dict set arrivals "[get_full_name $port] $edge $load" [sta::time_sta_ui [$path arrival]]
+        }
+      }
+    }
+  }
+
+  set handoff {}
+  set differences {}
+  set pin   ""
+  set type  ""
+  set table ""
+  foreach line $library {
+    regexp {^\s*pin\("(.*)"\)} $line -> pin
+    regexp {timing_type : (\w+);} $line -> type
+    regexp {^\s*(\w+)\((\w+)\) \{} $line -> table
+    regexp {^\s*index_1\("(.*)"\);} $line -> index
+    if {$type eq "rising_edge" && $table in {cell_rise cell_fall}
+        && [regexp {^(\s*)values\("(.*)"\);} $line -> indent values]} {
+      set edge [string range $table 5 end]
+      set timed {}
+      foreach load [split $index ","] value [split $values ","] {
+        set key "$pin $edge [string trim $load]"
+        if {![dict exists $arrivals $key]} {
+          error "$level.FF.lib: no early arrival at $pin ($edge) with [string trim $load] fF"
+        }
+        set arrival [dict get $arrivals $key]
+        lappend timed [format %.5f $arrival]
+        dict lappend differences "$pin $edge" [list [string trim $load] [expr {$value - $arrival}]]
+      }
+      set line "${indent}values(\"[join $timed ,]\");"
+    }
+    lappend handoff $line
+  }
+
+  # The flow's FF arcs less the routed timing, at each arc's worst load
+  puts [format "%-20s %-5s %10s %10s" output edge "load (fF)" "difference (ps)"]
+  set over  0
+  set worst {0 0.0}
+  foreach key [lsort -dictionary [dict keys $differences]] {
+    set pairs [lmap pair [dict get $differences $key] {list {*}$pair [expr {abs([lindex $pair 1])}]}]
+    lassign [lindex [lsort -real -decreasing -index 2 $pairs] 0] load difference
+    puts [format "%-20s %-5s %10s %10.3f" {*}$key $load $difference]
+    incr over [expr {abs($difference) > 0.5}]
+    if {abs($difference) > abs([lindex $worst 1])} {
+      set worst [list $load $difference]
+    }
+  }
+  puts [format "clock to output at FF: %d arcs, %d off by more than 0.5 ps, worst %.3f ps at %s fF" \
+    [dict size $differences] $over [lindex $worst 1] [lindex $worst 0]]
+
+  file mkdir $::env(BUILD)/handoff
+  set channel [open $::env(BUILD)/handoff/$level.FF.lib w]
+  puts $channel [join $handoff "\n"]
+  close $channel
+}

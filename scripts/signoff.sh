@@ -77,6 +77,7 @@ step measurements make eco1-measure
 # ==============================================================================
 
 step handoff      make handoff
+step handoff_cases make handoff-cases
 step bus_report   openroad -python -no_splash -exit scripts/bus_report.py \
                   build/duskwing_eco1/6_final.odb $out/bus_report.txt
 

@@ -13,7 +13,7 @@ eco1_environment = LEVEL=duskwing DESIGN=duskwing BUILD=$(ECO1) MACROS= ROUTING_
   VIEW_LIBS_SS="$(duskwing_VIEW_LIBS_SS)" VIEW_LIBS_FF="$(duskwing_VIEW_LIBS_FF)" \
   VIEW_LIBS_TT="$(duskwing_VIEW_LIBS_TT)" VIEW_LEFS="$(duskwing_LEFS)" VIEW_GDS="$(duskwing_GDS)"
 
-.PHONY: eco1-source eco1 eco1-four-state eco1-flat-timing eco1-scan-shift eco1-latency eco1-ir-top eco1-measure
+.PHONY: eco1-source eco1 eco1-views eco1-four-state eco1-flat-timing eco1-scan-shift eco1-latency eco1-ir-top eco1-measure
 
 # ============================================================================
 # Patched sources
@@ -150,3 +150,29 @@ eco1-flat-timing eco1-scan-shift eco1-latency eco1-ir-top eco1-measure: eco1-%: 
 
 eco1-four-state: $(ECO1)/design.json
 	SOURCE_ROOT=$(ECO1_SOURCE) FOUR_STATE_OUT=$(BUILD_ROOT)/eco1_four_state scripts/four_state.sh
+
+# ============================================================================
+# Views and hand-off of the top after the ECO
+# ============================================================================
+
+duskwing_HANDOFF_BUILD := $(ECO1)
+
+eco1_view_corner = mkdir -p $(ECO1)/views/logs; echo "[duskwing_eco1] views $(1)"; \
+  $(eco1_environment) CORNER=$(1) THREADS=$(duskwing_ROUTE_THREADS) \
+  openroad -no_splash -no_init -exit flow/views.tcl > $(ECO1)/views/logs/$(1).log 2>&1 \
+  || { tail -n 40 $(ECO1)/views/logs/$(1).log; exit 1; }
+
+$(ECO1)/views/views.sha: $(ECO1)/6_final.odb $(call view_libs,duskwing) FORCE
+	$(call stamp,$(ECO1)/6_final.odb $(ECO1)/6_final.spef $(call view_libs,duskwing) \
+	  flow/views.tcl $(FLOW_SCRIPTS) constraints/duskwing.func.sdc,SS FF TT)
+
+$(ECO1)/views/duskwing.lef $(ECO1)/views/duskwing.SS.lib $(ECO1)/views/duskwing.FF.lib \
+  $(ECO1)/views/duskwing.TT.lib &: $(ECO1)/views/views.sha
+	@$(call eco1_view_corner,SS)
+	@$(call eco1_view_corner,FF)
+	@$(call eco1_view_corner,TT)
+
+eco1-views: $(ECO1)/views/duskwing.lef ;
+
+# The top's hand-off is packaged from the ECO's folder
+$(BUILD_ROOT)/duskwing/stamps/handoff.sha: eco1-views
