@@ -115,7 +115,224 @@ reason = "registers are 32-bit words and address bits 1:0 are ignored (interface
 [frozen]
 start  = "build/duskwing/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
+# Removed cells, written by flow/eco1/frozen_except.py
+except = [
+  "_18454_",
+  "_18455_",
+  "_18456_",
+  "_18457_",
+  "_18458_",
+  "_18459_",
+  "_18460_",
+  "_18461_",
+  "_18462_",
+  "_18463_",
+  "_18464_",
+  "_18469_",
+  "_18470_",
+  "_18471_",
+  "_18474_",
+  "_18475_",
+  "_18476_",
+  "_18479_",
+  "_18480_",
+  "_18481_",
+  "_18482_",
+  "_18483_",
+  "_18484_",
+  "_18485_",
+  "_18486_",
+  "_18487_",
+  "_18489_",
+  "_18490_",
+  "_18491_",
+  "_18492_",
+  "_18493_",
+  "_18494_",
+  "_18495_",
+  "_18496_",
+  "_18497_",
+  "_18498_",
+  "_18501_",
+  "_18502_",
+  "_18503_",
+  "_18504_",
+  "_18505_",
+  "_18506_",
+  "_18507_",
+  "_18508_",
+  "_18511_",
+  "_18512_",
+  "_18513_",
+  "_18514_",
+  "_18515_",
+  "_18516_",
+  "_18517_",
+  "_18518_",
+  "_18519_",
+  "_18520_",
+  "_18521_",
+  "_18522_",
+  "_18523_",
+  "_18524_",
+  "_18525_",
+  "_18526_",
+  "_18527_",
+  "_18528_",
+  "_18533_",
+  "_18538_",
+  "_18543_",
+  "_18544_",
+  "_18545_",
+  "_18546_",
+  "_18547_",
+  "_18548_",
+  "_18549_",
+  "_18550_",
+  "_18553_",
+  "_18554_",
+  "_18555_",
+  "_18558_",
+  "_18559_",
+  "_18560_",
+  "_18563_",
+  "_18564_",
+  "_18566_",
+  "_18567_",
+  "_18568_",
+  "_18569_",
+  "_18570_",
+  "_18571_",
+  "_18572_",
+  "_18573_",
+  "_18574_",
+  "_18575_",
+  "_18576_",
+  "_18577_",
+  "_18578_",
+  "_18579_",
+  "_18580_",
+  "_18581_",
+  "_18582_",
+  "_18583_",
+  "_18584_",
+  "_18587_",
+  "_18588_",
+  "_18589_",
+  "_18592_",
+  "_18593_",
+  "_18594_",
+  "_18597_",
+  "_18598_",
+  "_18599_",
+  "_18600_",
+  "_18601_",
+  "_18602_",
+  "_18603_",
+  "_18604_",
+  "_18605_",
+  "_18606_",
+  "_18607_",
+  "_18608_",
+  "_18609_",
+  "_18610_",
+  "_18611_",
+  "_18612_",
+  "_18613_",
+  "_18614_",
+  "_18615_",
+  "_18616_",
+  "_18617_",
+  "_18620_",
+  "_18621_",
+  "_18622_",
+  "_18625_",
+  "_18626_",
+  "_18627_",
+  "_18630_",
+  "_18631_",
+  "_18632_",
+  "_18633_",
+  "_18634_",
+  "_18635_",
+  "_18636_",
+  "_18637_",
+  "_18638_",
+  "_18639_",
+  "_18640_",
+  "_18641_",
+  "_18642_",
+  "_18643_",
+  "_18644_",
+  "_18645_",
+  "_18646_",
+  "_18647_",
+  "_18648_",
+  "_18649_",
+  "_18650_",
+  "_18653_",
+  "_18654_",
+  "_18655_",
+  "_18658_",
+  "_18659_",
+  "_18660_",
+  "_18663_",
+  "_18664_",
+  "_18665_",
+  "_18666_",
+  "_18667_",
+  "_18668_",
+  "_18669_",
+  "_18670_",
+  "_18671_",
+  "_18672_",
+  "_18673_",
+  "_18674_",
+  "_18675_",
+  "_18676_",
+  "_18677_",
+  "_18678_",
+  "_18679_",
+  "_18680_",
+  "_18681_",
+  "_18682_",
+  "_18683_",
+  "_18684_",
+  "_18685_",
+  "_18686_",
+  "_18687_",
+  "_18688_",
+  "_18689_",
+  "_18690_",
+  "_18691_",
+  "_18692_",
+  "_18709_",
+  "_18710_",
+  "_18711_",
+  "_18712_",
+  "_18713_",
+  "_23935_",
+  "_23936_",
+  "_24309_",
+  "hold4483",
+  "hold4484",
+  "place2174",
+  "place2175",
+  "place2205",
+  "place2206",
+  "place2207",
+  "place2208",
+  "place2209",
+  "place2210",
+  "place2211",
+  "place3142",
+  "place3143",
+  "place3144",
+  "place3145",
+  "wire5495",
+  "wire5496",
+]
+# End of removed cells
 reason = "ECO 1 removes the gates of the old read, write-response and read-response cones that the new cones replace, and takes the fill and decap cells out of the sites that its new cells and hold buffers are placed in"
 
 # ------------------------------------------------------------------------------

@@ -67,8 +67,9 @@ $(ECO1)/5_1_edit.odb: $(BUILD_ROOT)/%/5_1_edit.odb: $(BUILD_ROOT)/%/stamps/edit.
 # Repair of the ECO's own paths
 # ============================================================================
 
-# The ECO's endpoints are timed in each mode and corner that the base's
-# hold rounds read, and those under the margin get buffers at FF
+# Slew and capacitance repair of the ECO's nets at SS, then the ECO's
+# endpoints are timed in each mode and corner that the base's hold rounds
+# read, and those under the margin get buffers at FF
 ECO1_HOLD_LISTS := func.SS func.TT func.FF shift.FF
 
 eco1_repair = $(eco1_environment) THREADS=$(duskwing_ROUTE_THREADS) \
@@ -80,9 +81,10 @@ $(ECO1)/stamps/repair.sha: $(BUILD_ROOT)/%/stamps/repair.sha: $(ECO1)/5_1_edit.o
 	  $(ECO1_HOLD_LISTS))
 
 $(ECO1)/5_4_eco.odb: $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/repair.sha
-	$(foreach list,$(ECO1_HOLD_LISTS),$(call run,5_2_list_$(subst .,_,$(list)),STEP=list INPUT=5_1_edit \
+	$(call run,5_2_slew,STEP=slew INPUT=5_1_edit OUTPUT=5_2_slew MODE=func CORNER=SS $(eco1_repair))
+	$(foreach list,$(ECO1_HOLD_LISTS),$(call run,5_2_list_$(subst .,_,$(list)),STEP=list INPUT=5_2_slew \
 	  MODE=$(basename $(list)) CORNER=$(subst .,,$(suffix $(list))) $(eco1_repair)))
-	$(call run,5_3_hold,STEP=hold INPUT=5_1_edit OUTPUT=5_4_eco HOLD_LISTS="$(ECO1_HOLD_LISTS)" \
+	$(call run,5_3_hold,STEP=hold INPUT=5_2_slew OUTPUT=5_4_eco HOLD_LISTS="$(ECO1_HOLD_LISTS)" \
 	  CORNER=FF $(eco1_repair))
 	$(foreach list,$(ECO1_HOLD_LISTS),$(call run,5_5_list_$(subst .,_,$(list)),STEP=list INPUT=5_4_eco \
 	  MODE=$(basename $(list)) CORNER=$(subst .,,$(suffix $(list))) $(eco1_repair)))

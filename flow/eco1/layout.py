@@ -26,7 +26,9 @@ class Snapshot:
             design.evalTclString(command)
 
     def new_cells(self):
-        return [inst for inst in self.block.getInsts() if inst.getName() not in self.cells]
+        """Cells added or resized since the snapshot."""
+        return [inst for inst in self.block.getInsts()
+                if self.cells.get(inst.getName(), ("",))[0] != inst.getMaster().getName()]
 
     def moved_cells(self):
         return [name for name, (_, location, _) in self.cells.items()

@@ -2,6 +2,7 @@
 # repair.py : timing and hold repair of the ECO's own paths
 # ----------------------------------------------------------------------------
 
+import json
 import math
 import os
 import sys
@@ -87,6 +88,50 @@ if step == "list":
     print(f"eco1 list {mode} {corner}: {len(lines)} endpoints, worst hold "
           f"{min((float(line.split()[1]) for line in lines if line.split()[1] != 'none'), default='none')} ps, "
           f"worst setup {min((float(line.split()[2]) for line in lines if line.split()[2] != 'none'), default='none')} ps")
+    sys.exit(0)
+
+# ============================================================================
+# Slew and capacitance on the ECO's nets
+# ============================================================================
+
+# Only the nets that the edit routed again may change, and no base cell is
+# resized, so that repair_design buffers the ECO's nets and touches nothing
+# else. As in the base's slew step, the nets that it changes are estimated
+# at three times the platform's wire resistance and capacitance, for the
+# detours of their route.
+if step == "slew":
+    with open(f"{reports}/eco_change.json") as handle:
+        change = json.load(handle)
+    eco_nets = set(change["rerouted"])
+    new_cells = {name for name, *_ in change["added"]}
+    held_nets = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in eco_nets]
+    held_cells = [inst for inst in block.getInsts() if inst.getName() not in new_cells]
+    for net in held_nets:
+        net.setDoNotTouch(True)
+    for inst in held_cells:
+        inst.setDoNotTouch(True)
+
+    snapshot = Snapshot(design)
+    print(f"eco1 slew: {tcl('sta::max_slew_violation_count')} slew and "
+          f"{tcl('sta::max_capacitance_violation_count')} capacitance faults, "
+          f"{len(eco_nets)} nets of the ECO free to change", flush=True)
+    tcl("set_wire_rc -signal -resistance [expr {3.0 * 3.23151e-2}] -capacitance [expr {3.0 * 1.73323e-1}]")
+    tcl("repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90")
+    for net in held_nets:
+        net.setDoNotTouch(False)
+    for inst in held_cells:
+        inst.setDoNotTouch(False)
+
+    added = snapshot.new_cells()
+    print(f"eco1 slew: {len(added)} cells added", flush=True)
+    if added:
+        fill_removed = free_sites(block, added, 3.0)
+        with open(f"{reports}/eco1_slew_fill_removed.txt", "w") as handle:
+            handle.write("".join(f"{name} {master}\n" for name, master in fill_removed))
+        snapshot.legalize(added)
+        snapshot.route("slew", reports)
+    design.writeDb(f"{build}/{os.environ['OUTPUT']}.odb")
+    write_parasitics(design, f"{build}/{os.environ['OUTPUT']}.spef")
     sys.exit(0)
 
 # ============================================================================
