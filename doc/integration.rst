@@ -66,7 +66,9 @@ axi_*           810          clk_axi       BUFx4_ASAP7_75t_L, 5 fF
 
 ``make handoff`` writes one folder for each level, ``build/handoff/LEVEL``,
 from that level's routed database, and reads every file back with the tool
-that uses it before the folder's manifest is written. The files of a level
+that uses it before the folder's manifest is written. From release 1.2 the
+top's folder is written from the top after ECO 1 (``build/duskwing_eco1``),
+with the partitions as release 1.1 left them. The files of a level
 are listed in the following table, with the corner and mode that each was
 written at.
 
@@ -94,16 +96,34 @@ layouts. The SRAM and register file macros have no layout in the kit and
 stay empty cells. The abstract obstructs every layer that the level uses
 over its whole outline, M1 to M5 for a partition and M1 to M9 for the top,
 and it carries the VDD and VSS pins, the top's on M8 and M9 among others.
-It is written in the SS session. The top's abstract therefore hides the M7
-tracks that section 1 keeps free for the modem's buses, which is an open
-item.
+It is written in the SS session. On M7 the top's abstract obstructs only
+its own M7 metal and one wire of the layer's width on each track outside
+the reserved bands, so that the tracks that section 1 keeps free for the
+modem's buses stay free. One wide rectangle between two bands would take
+the wide-metal spacing of 0.072 um and close the edge track of each band.
+The hand-off reads the written abstract back and counts the M7 tracks that
+are open over at least half the outline's height, and fails unless they
+are exactly the reserved ones (2,462 of 7,385 on release 1.1's top). On
+release 1.1's abstract, which obstructed M7 over the whole outline, the
+same count finds none (``make handoff-cases``).
 
 Each Liberty view is written in a session with its own corner alone, from
 the functional constraints less the port budgets and the port drivers, and
 with scan_en free, so that it holds the scan arcs as well. Setup and hold
 are tables over the input pin's transition with the derates applied. The
 FF view's clock-to-output arcs start from the earliest clock arrival, and
-the SS and TT views' from the latest. The top's views hold no arcs for the
+the SS and TT views' from the latest. The model's arcs are timed without the
+wire of the output net, so the FF arcs of the flow's own views were early
+by up to 1.3 ps at 11.5 fF and 12.5 ps at 92.2 fF on the reference
+partition, by 0.96 and 6.9 ps on the slice, and by 0.79 and 6.0 ps on the
+top. The hand-off's FF view therefore takes each arc from the earliest
+arrival at the pin, timed with the routed SPEF at every load of the table,
+and agrees with that timing within 0.0001 ps. The flow's own FF views, on
+which the frozen top was built, are left as they are. At the loads that
+the top puts on the partitions' pins (0.7 to 16.2 fF) they are early by
+0.17 to 1.05 ps, which makes the top's hold checks there pessimistic by
+that much. The SS and TT views have the same fault, on the optimistic side
+for setup at SS, and are not corrected (an open item). The top's views hold no arcs for the
 AXI4-Lite ports and rst_axi_n, which are timed on clk_axi behind the
 block's own clock gate, so those ports are timed from the budgets of
 section 4.3 instead. The top's setup arc on rst_core_n is its synchronizer
@@ -171,7 +191,13 @@ SDC             OpenSTA      read on the linked netlist after the SPEF, each
 
 The port timing compared for the SDC is the arrival at each input and the
 required time at each output, for each clock, edge and corner of the
-session and for setup and hold. The flow's constraints give the expected
+session and for setup and hold. Every port is accounted for: the check
+compares it, or names it as reached by no clocked path, and fails on a
+port that has a clocked path but no figure. The ports reached by no path
+are the clock and scan_en of each level, the top's reset and test_mode
+pins, and axi_bresp[0] and axi_rresp[0], which are constant. In shift,
+where the hand-off constraints hold scan_en at 1, the slice's scan_out[2]
+and the top's AXI outputs and scan_out[0] are untimed as well. The flow's constraints give the expected
 figures at SS, TT and FF in the session that writes the file, and the shift
 mode's read-back compares those at SS.
 

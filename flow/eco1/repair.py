@@ -94,22 +94,21 @@ if step == "list":
 # Slew and capacitance on the ECO's nets
 # ============================================================================
 
-# Only the nets that the edit routed again may change, and no base cell is
-# resized, so that repair_design buffers the ECO's nets and touches nothing
-# else. As in the base's slew step, the nets that it changes are estimated
+# Only the nets that the edit routed again may change, and buffers are the
+# only cells that repair_design may use, so that it buffers the ECO's nets
+# and resizes no cell. Held cells would not do: a buffer in front of a held
+# load is refused (ODB-1211), and the first trial stopped there. As in the base's slew step, the nets that it changes are estimated
 # at three times the platform's wire resistance and capacitance, for the
 # detours of their route.
 if step == "slew":
     with open(f"{reports}/eco_change.json") as handle:
         change = json.load(handle)
     eco_nets = set(change["rerouted"])
-    new_cells = {name for name, *_ in change["added"]}
     held_nets = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in eco_nets]
-    held_cells = [inst for inst in block.getInsts() if inst.getName() not in new_cells]
     for net in held_nets:
         net.setDoNotTouch(True)
-    for inst in held_cells:
-        inst.setDoNotTouch(True)
+    tcl("set_dont_use [get_lib_cells *]")
+    tcl("unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx4_ASAP7_75t_L */BUFx8_ASAP7_75t_L}]")
 
     snapshot = Snapshot(design)
     print(f"eco1 slew: {tcl('sta::max_slew_violation_count')} slew and "
@@ -117,10 +116,12 @@ if step == "slew":
           f"{len(eco_nets)} nets of the ECO free to change", flush=True)
     tcl("set_wire_rc -signal -resistance [expr {3.0 * 3.23151e-2}] -capacitance [expr {3.0 * 1.73323e-1}]")
     tcl("repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90")
+    print(f"eco1 slew: after repair, {tcl('sta::max_slew_violation_count')} slew and "
+          f"{tcl('sta::max_capacitance_violation_count')} capacitance faults on the estimate", flush=True)
     for net in held_nets:
         net.setDoNotTouch(False)
-    for inst in held_cells:
-        inst.setDoNotTouch(False)
+    resized = [inst.getName() for inst in snapshot.new_cells() if inst.getName() in snapshot.cells]
+    assert not resized, f"cells resized: {resized[:10]}"
 
     added = snapshot.new_cells()
     print(f"eco1 slew: {len(added)} cells added", flush=True)
