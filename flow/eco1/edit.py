@@ -12,7 +12,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout import Snapshot, free_sites, write_parasitics  # noqa: E402
+from layout import Snapshot, write_parasitics  # noqa: E402
 
 sys.setrecursionlimit(100000)
 
@@ -500,13 +500,19 @@ log(f"cells removed: {len(removed)}")
 # Placement
 # ============================================================================
 
-# Each new cell starts at the mean of the base cells that it connects to.
-# The fill nearest to that point is taken out, three times the cell's area,
-# and with every other cell locked the legalizer puts the new cells into the
-# freed sites. In the first run all new cells went into one window beside
-# the register file, and the read multiplexer's new gates then drew their
-# inputs from configuration registers up to 170 um away: 250 pins over the
-# slew limit at SS.
+# Each new cell starts at the mean of the base cells that it connects to,
+# and the fill is taken out of the smallest window around the new cells'
+# centre that frees two and a half times their area. With every other cell
+# locked, the legalizer then puts the new cells into the freed sites.
+#
+# The window keeps the read multiplexer's new gates beside the result
+# stations, whose paths to the AXI read data are one clk_core cycle. Placed
+# instead at the mean of their own connections, next to fill taken out
+# around each (run P37), those gates lay between the stations and the
+# configuration registers, and after the slew step's buffers the path from
+# result_station[7] to axi_rdata[7] missed setup by 391 ps at SS. The long
+# nets from the configuration registers into the window are left to the
+# slew step.
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
@@ -540,12 +546,34 @@ for _ in range(3):
 for inst in added:
     ideal.setdefault(inst.getName(), anchor)
 
+middle = (sum(x for x, _ in ideal.values()) / len(ideal), sum(y for _, y in ideal.values()) / len(ideal))
+need = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in added) * 2.5
+fill = sorted((inst for inst in block.getInsts() if re.match(r"^(FILLER|DECAP)", inst.getMaster().getName())),
+              key=lambda inst: max(abs(centre(inst)[0] - middle[0]), abs(centre(inst)[1] - middle[1])))
+freed, chosen = 0, []
+for inst in fill:
+    if freed >= need:
+        break
+    chosen.append(inst)
+    freed += inst.getMaster().getWidth() * inst.getMaster().getHeight()
+window = [min(inst.getBBox().xMin() for inst in chosen), min(inst.getBBox().yMin() for inst in chosen),
+          max(inst.getBBox().xMax() for inst in chosen), max(inst.getBBox().yMax() for inst in chosen)]
+fill_removed = []
+for inst in fill:
+    box = inst.getBBox()
+    if box.xMin() < window[2] and box.xMax() > window[0] and box.yMin() < window[3] and box.yMax() > window[1]:
+        fill_removed.append((inst.getName(), inst.getMaster().getName()))
+        odb.dbInst_destroy(inst)
+log(f"window ({window[0] / micron:.3f}, {window[1] / micron:.3f}) to ({window[2] / micron:.3f}, "
+    f"{window[3] / micron:.3f}) um, {len(fill_removed)} fill cells taken out")
+
 for inst in added:
     x, y = ideal[inst.getName()]
-    inst.setLocation(int(x - inst.getMaster().getWidth() / 2), int(y - inst.getMaster().getHeight() / 2))
+    width, height = inst.getMaster().getWidth(), inst.getMaster().getHeight()
+    x = min(max(int(x - width / 2), window[0]), window[2] - width)
+    y = min(max(int(y - height / 2), window[1]), window[3] - height)
+    inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
-fill_removed = free_sites(block, added, 3.0)
-log(f"{len(fill_removed)} fill cells taken out next to the new cells")
 
 snapshot.legalize(added)
 distance = max(abs(centre(inst)[0] - ideal[inst.getName()][0]) + abs(centre(inst)[1] - ideal[inst.getName()][1])
@@ -649,6 +677,7 @@ with open(f"{reports}/eco_change.json", "w") as handle:
         "reused": sorted(reused),
         "removed": sorted(removed),
         "fill_removed": sorted(fill_removed),
+        "window_um": [round(value / micron, 3) for value in window],
         "leaves": leaves,
         "chain": {"scan_in": chain["scan_in"], "after": after, "before": before},
         "rerouted": rerouted,
