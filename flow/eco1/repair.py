@@ -97,9 +97,12 @@ if step == "list":
 # Only the nets that the edit routed again may change, and buffers are the
 # only cells that repair_design may use, so that it buffers the ECO's nets
 # and resizes no cell. Held cells would not do: a buffer in front of a held
-# load is refused (ODB-1211), and the first trial stopped there. As in the base's slew step, the nets that it changes are estimated
-# at three times the platform's wire resistance and capacitance, for the
-# detours of their route.
+# load is refused (ODB-1211), and the first trial stopped there. The nets
+# that it changes are estimated with the platform's wire parasitics. The
+# base's slew step takes three times those, for the detours of the north
+# corridor, but here that strung 14 buffers between result_station[7] and
+# the read multiplexer, a one-cycle path from clk_core, and axi_rdata[7]
+# missed setup by 272 ps at SS (run P38).
 if step == "slew":
     with open(f"{reports}/eco_change.json") as handle:
         change = json.load(handle)
@@ -114,7 +117,7 @@ if step == "slew":
     print(f"eco1 slew: {tcl('sta::max_slew_violation_count')} slew and "
           f"{tcl('sta::max_capacitance_violation_count')} capacitance faults, "
           f"{len(eco_nets)} nets of the ECO free to change", flush=True)
-    tcl("set_wire_rc -signal -resistance [expr {3.0 * 3.23151e-2}] -capacitance [expr {3.0 * 1.73323e-1}]")
+    tcl("set_wire_models")
     tcl("repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90")
     print(f"eco1 slew: after repair, {tcl('sta::max_slew_violation_count')} slew and "
           f"{tcl('sta::max_capacitance_violation_count')} capacitance faults on the estimate", flush=True)
