@@ -55,6 +55,8 @@ P33  duskwing         routed    +27.9      0.0          +5.0  78       0     2,8
 P34  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
 P34  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
 P34  duskwing         routed    +29.3      0.0          +1.9  78       0     2,809.7
+P36  duskwing_eco1    routed    +26.7      0.0          -0.2  n/m      0     2,858.8
+P39  duskwing_eco1    routed    +29.5      0.0          +3.1  n/m      0     2,871.9
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -116,6 +118,15 @@ Its top's hold is the worst over both modes and the three corners (FF). P35
 is ``make signoff`` at commit e211015 in P34's clone and build, which found
 every level up to date and ran the sign-off command and the project's
 checks again. Their record is p34_p35_release.rst.
+
+P36 to P39 made ECO 1 on release 1.1's routed top with ``make eco1``, in a
+copy of P34's build whose base levels make found up to date. P36 placed the
+ECO's cells in one window and had no slew step; P37 placed them next to
+their own connections and was stopped after its slew step; P38 went back to
+the window with a slew step on three times the wire parasitics and was
+stopped before its hold step; P39 has the slew step on the platform's own
+parasitics. Their figures are the sign-off command's; the global route's
+overflow of an ECO is not measured. Their record is p36_p39_eco1.rst.
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
