@@ -50,16 +50,22 @@ partition_signoff &
 step duskwing_build make final-duskwing views-duskwing
 wait
 
-step duskwing_signoff signoff run signoff/duskwing.toml
-verdict duskwing_signoff
-
 # ==============================================================================
-# ECO 1 on the base's routed top
+# ECO 1 on the base's routed top, while the top is signed off
 # ==============================================================================
 
+top_signoff() {
+    step duskwing_signoff signoff run signoff/duskwing.toml
+    verdict duskwing_signoff
+}
+top_signoff &
 step duskwing_eco1_build make eco1
-step duskwing_eco1_signoff signoff run signoff/duskwing_eco1.toml
-verdict duskwing_eco1_signoff
+
+eco1_signoff() {
+    step duskwing_eco1_signoff signoff run signoff/duskwing_eco1.toml
+    verdict duskwing_eco1_signoff
+}
+eco1_signoff &
 
 # ==============================================================================
 # Project checks, on the ECO's top with the partitions
@@ -69,7 +75,6 @@ step four_state   make eco1-four-state
 step scan_shift   make eco1-scan-shift
 step latency      make eco1-latency
 step flat_timing  make eco1-flat-timing
-step ir_top       make eco1-ir-top
 step measurements make eco1-measure
 
 # ==============================================================================
@@ -80,6 +85,10 @@ step handoff      make handoff
 step handoff_cases make handoff-cases
 step bus_report   openroad -python -no_splash -exit scripts/bus_report.py \
                   build/duskwing_eco1/6_final.odb $out/bus_report.txt
+
+# The top's drop reads the power that sign-off writes
+wait
+step ir_top       make eco1-ir-top
 
 failed=$(grep -c "FAILED" $summary)
 echo "signoff: $failed steps failed" | tee -a $summary

@@ -2,6 +2,7 @@
 # closeup.py : picture of the ECO's cells beside the register file
 # -----------------------------------------------------------------------------
 
+import json
 import os
 
 import klayout.db as db
@@ -46,13 +47,16 @@ while not iterator.at_end():
     view.set_layer_properties(iterator, props)
     iterator.next()
 
+# The view is the window beside the register file with a margin. The
+# repeaters along the long nets lie outside it, in the channels.
 view.max_hier()
-x0 = min(box[0] for box in boxes) - 4
-y0 = min(box[1] for box in boxes) - 4
-x1 = max(box[2] for box in boxes) + 4
-y1 = max(box[3] for box in boxes) + 4
+with open(f"{build}/reports/eco_change.json") as handle:
+    window = json.load(handle)["window_um"]
+x0, y0 = window[0] - 12, window[1] - 12
+x1, y1 = window[2] + 12, window[3] + 12
 view.zoom_box(db.DBox(x0, y0, x1, y1))
 height = 900
 width = max(400, min(1600, int(height * (x1 - x0) / (y1 - y0))))
 view.save_image(f"{build}/reports/eco1_closeup.png", width, height)
-print(f"eco1 close-up: {len(boxes)} cells in ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) um")
+inside = sum(1 for box in boxes if box[0] >= x0 and box[2] <= x1 and box[1] >= y0 and box[3] <= y1)
+print(f"eco1 close-up: {inside} of {len(boxes)} cells in ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) um")

@@ -67,27 +67,33 @@ $(ECO1)/5_1_edit.odb: $(BUILD_ROOT)/%/5_1_edit.odb: $(BUILD_ROOT)/%/stamps/edit.
 # Repair of the ECO's own paths
 # ============================================================================
 
-# Slew and capacitance repair of the ECO's nets at SS, then the ECO's
-# endpoints are timed in each mode and corner that the base's hold rounds
-# read, and those under the margin get buffers at FF
+# The ECO's endpoints are timed on the routed edit in each mode and corner
+# that the base's hold rounds read. The repair step then puts repeaters on
+# the nets over a slew or capacitance limit at SS and hold buffers ahead of
+# the endpoints under the margin, in one route. The last round mends what
+# the lists and the extracted wires of that route still show, and routes
+# only if it changed something. The lists are written again at the end.
 ECO1_HOLD_LISTS := func.SS func.TT func.FF shift.FF
 
 eco1_repair = $(eco1_environment) THREADS=$(duskwing_ROUTE_THREADS) \
   openroad -python -no_splash -exit flow/eco1/repair.py
 
+eco1_lists = $(foreach list,$(ECO1_HOLD_LISTS),$(call run,$(1)_list_$(subst .,_,$(list)),STEP=list INPUT=$(2) \
+  MODE=$(basename $(list)) CORNER=$(subst .,,$(suffix $(list))) $(eco1_repair)))
+
 $(ECO1)/stamps/repair.sha: $(BUILD_ROOT)/%/stamps/repair.sha: $(ECO1)/5_1_edit.odb FORCE
-	$(call stamp,$< $(ECO1)/5_1_edit.spef flow/eco1/repair.py flow/eco1/layout.py flow/eco1/route.tcl \
-	  $(FLOW_SCRIPTS) constraints/duskwing.func.sdc constraints/duskwing.shift.sdc $(duskwing_VIEW_LIBS_TT), \
-	  $(ECO1_HOLD_LISTS))
+	$(call stamp,$< $(ECO1)/5_1_edit.spef flow/eco1/repair.py flow/eco1/repeaters.py flow/eco1/layout.py \
+	  flow/eco1/route.tcl $(FLOW_SCRIPTS) constraints/duskwing.func.sdc constraints/duskwing.shift.sdc \
+	  $(duskwing_VIEW_LIBS_TT),$(ECO1_HOLD_LISTS))
 
 $(ECO1)/5_4_eco.odb: $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/repair.sha
-	$(call run,5_2_slew,STEP=slew INPUT=5_1_edit OUTPUT=5_2_slew MODE=func CORNER=SS $(eco1_repair))
-	$(foreach list,$(ECO1_HOLD_LISTS),$(call run,5_2_list_$(subst .,_,$(list)),STEP=list INPUT=5_2_slew \
-	  MODE=$(basename $(list)) CORNER=$(subst .,,$(suffix $(list))) $(eco1_repair)))
-	$(call run,5_3_hold,STEP=hold INPUT=5_2_slew OUTPUT=5_4_eco HOLD_LISTS="$(ECO1_HOLD_LISTS)" \
-	  CORNER=FF $(eco1_repair))
-	$(foreach list,$(ECO1_HOLD_LISTS),$(call run,5_5_list_$(subst .,_,$(list)),STEP=list INPUT=5_4_eco \
-	  MODE=$(basename $(list)) CORNER=$(subst .,,$(suffix $(list))) $(eco1_repair)))
+	$(call eco1_lists,5_2,5_1_edit)
+	$(call run,5_3_repair,STEP=repair INPUT=5_1_edit OUTPUT=5_3_repair HOLD_LISTS="$(ECO1_HOLD_LISTS)" \
+	  MODE=func CORNER=SS $(eco1_repair))
+	$(call eco1_lists,5_4,5_3_repair)
+	$(call run,5_5_last,STEP=last INPUT=5_3_repair OUTPUT=5_4_eco HOLD_LISTS="$(ECO1_HOLD_LISTS)" \
+	  MODE=func CORNER=SS $(eco1_repair))
+	$(call eco1_lists,5_6,5_4_eco)
 
 # ============================================================================
 # Fill, netlist, parasitics, GDS and pictures

@@ -12,6 +12,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout import Snapshot, free_sites, write_parasitics  # noqa: E402
+from repeaters import insert_repeaters  # noqa: E402
 
 step = os.environ["STEP"]
 build = os.environ["BUILD"]
@@ -91,120 +92,235 @@ if step == "list":
     sys.exit(0)
 
 # ============================================================================
-# Slew and capacitance on the ECO's nets
+# Slew and capacitance on the routed wires
 # ============================================================================
 
-# Only the nets that the edit routed again may change, and buffers are the
-# only cells that repair_design may use, so that it buffers the ECO's nets
-# and resizes no cell. Held cells would not do: a buffer in front of a held
-# load is refused (ODB-1211), and the first trial stopped there. The nets
-# that it changes are estimated with the platform's wire parasitics. The
-# base's slew step takes three times those, for the detours of the north
-# corridor, but here that strung 14 buffers between result_station[7] and
-# the read multiplexer, a one-cycle path from clk_core, and axi_rdata[7]
-# missed setup by 272 ps at SS (run P38).
-if step == "slew":
-    with open(f"{reports}/eco_change.json") as handle:
-        change = json.load(handle)
-    eco_nets = set(change["rerouted"])
-    held_nets = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in eco_nets]
-    for net in held_nets:
-        net.setDoNotTouch(True)
-    tcl("set_dont_use [get_lib_cells *]")
-    tcl("unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx4_ASAP7_75t_L */BUFx8_ASAP7_75t_L}]")
+# Each net over a limit on its extracted wires gets repeaters along its
+# route to the loads that lie far along it (repeaters.py). Nets whose loads
+# are all near the driver, such as the new read multiplexer's select lines,
+# are left to repair_design on the platform's wire estimate. Only those nets
+# may change there, and buffers are the only cells that it may use. Held
+# cells would not do: a buffer in front of a held load is refused
+# (ODB-1211), and the first trial stopped there.
+def violations():
+    return int(tcl("sta::max_slew_violation_count")), int(tcl("sta::max_capacitance_violation_count"))
 
-    snapshot = Snapshot(design)
-    print(f"eco1 slew: {tcl('sta::max_slew_violation_count')} slew and "
-          f"{tcl('sta::max_capacitance_violation_count')} capacitance faults, "
-          f"{len(eco_nets)} nets of the ECO free to change", flush=True)
-    tcl("set_wire_models")
-    tcl("repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90")
-    print(f"eco1 slew: after repair, {tcl('sta::max_slew_violation_count')} slew and "
-          f"{tcl('sta::max_capacitance_violation_count')} capacitance faults on the estimate", flush=True)
-    for net in held_nets:
-        net.setDoNotTouch(False)
+
+def report_violators(check):
+    tcl("sta::redirect_string_begin")
+    tcl(f"report_check_types {check} -violators")
+    lines = [line.split() for line in tcl("sta::redirect_string_end").splitlines() if "VIOLATED" in line]
+    names = set()
+    for pin in (line[0] for line in lines):
+        if "/" not in pin:
+            names.add(block.findBTerm(pin).getNet().getName())
+            continue
+        inst_name, pin_name = pin.rsplit("/", 1)
+        inst = block.findInst(inst_name) or block.findInst(inst_name.replace("[", "\\[").replace("]", "\\]"))
+        assert inst is not None, f"no cell for {pin}"
+        net = inst.findITerm(pin_name).getNet()
+        if net.getSigType() != "CLOCK":
+            names.add(net.getName())
+    return names, [float(line[1]) for line in lines]
+
+
+# A net of the ECO within a tenth of the slew limit is repaired as well. In
+# run P41 one such net, 246 um of route from the read multiplexer into the
+# window, came out 6.5 ps over the limit after the repair step's route,
+# which then took a second route of its own.
+def violating_nets(margin_nets=frozenset()):
+    names, limits = report_violators("-max_slew")
+    names |= report_violators("-max_capacitance")[0]
+    if margin_nets and limits:
+        tcl(f"set_max_transition {0.9 * min(limits)} [current_design]")
+        near, _ = report_violators("-max_slew")
+        tcl(f"set_max_transition {10 * min(limits)} [current_design]")
+        names |= near & set(margin_nets)
+    return sorted(names)
+
+
+def repair_slew(snapshot, names, ours):
+    slew_faults, cap_faults = violations()
+    print(f"eco1 {step}: {slew_faults} slew and {cap_faults} capacitance faults on the routed wires, "
+          f"{len(names)} nets", flush=True)
+    nets = [block.findNet(name) for name in names]
+    repeaters, fill_removed = insert_repeaters(block, nets, "BUFx4_ASAP7_75t_L", f"{step}_repeater")
+    along = {repeater.findITerm("A").getNet().getName() for repeater in repeaters}
+    print(f"eco1 {step}: {len(repeaters)} repeaters along the routes of {len(along & set(names))} nets",
+          flush=True)
+
+    local = [name for name in names if name not in along]
+    if local:
+        tcl("set_dont_use [get_lib_cells *]")
+        tcl("unset_dont_use [get_lib_cells {*/BUFx2_ASAP7_75t_L */BUFx4_ASAP7_75t_L */BUFx8_ASAP7_75t_L}]")
+        held = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in local]
+        for net in held:
+            net.setDoNotTouch(True)
+        tcl("set_wire_models")
+        tcl("repair_design -slew_margin 10 -cap_margin 10 -max_utilization 90")
+        for net in held:
+            net.setDoNotTouch(False)
+        print(f"eco1 {step}: {len(local)} nets with near loads to repair_design", flush=True)
+
+    # Only cells that the ECO added may have been resized
     resized = [inst.getName() for inst in snapshot.new_cells() if inst.getName() in snapshot.cells]
-    assert not resized, f"cells resized: {resized[:10]}"
+    assert set(resized) <= ours, f"base cells resized: {sorted(set(resized) - ours)[:10]}"
+    added = [inst for inst in snapshot.new_cells() if inst.getName() not in snapshot.cells]
+    print(f"eco1 {step}: {len(added)} buffers added, {len(resized)} of the ECO's cells resized", flush=True)
+    placed = {repeater.getName() for repeater in repeaters}
+    others = [inst for inst in added if inst.getName() not in placed]
+    if others:
+        fill_removed += free_sites(block, others, 3.0)
+    with open(f"{reports}/eco1_{step}_fill_removed.txt", "w") as handle:
+        handle.write("".join(f"{name} {master}\n" for name, master in fill_removed))
+    return added, resized
 
-    added = snapshot.new_cells()
-    print(f"eco1 slew: {len(added)} cells added", flush=True)
-    if added:
-        fill_removed = free_sites(block, added, 3.0)
-        with open(f"{reports}/eco1_slew_fill_removed.txt", "w") as handle:
-            handle.write("".join(f"{name} {master}\n" for name, master in fill_removed))
-        snapshot.legalize(added)
-        snapshot.route("slew", reports)
-    design.writeDb(f"{build}/{os.environ['OUTPUT']}.odb")
-    write_parasitics(design, f"{build}/{os.environ['OUTPUT']}.spef")
-    sys.exit(0)
+
+def ecos_cells(steps):
+    with open(f"{reports}/eco_change.json") as handle:
+        names = {name for name, *_ in json.load(handle)["added"]}
+    for earlier in steps:
+        with open(f"{reports}/eco1_{earlier}_cells.txt") as handle:
+            names |= set(handle.read().split())
+    return names
+
+
+# The legalizer's errors do not reach Python, so the placement is checked
+# once more here
+def legalize(snapshot, cells):
+    snapshot.legalize(cells)
+    assert tcl("catch {check_placement} message") == "0", f"placement: {tcl('set message')}"
+
+
+# The scan enable of a new register lost its access point in the detailed
+# route of every later step (DRT-1231 on windows_seen[34]/SE in runs P39
+# and P40), which stopped the router seven minutes in. The scan enable nets
+# of the new registers are therefore taken up before each such route.
+def take_up_scan_enables():
+    with open(f"{reports}/eco1_new_registers.txt") as handle:
+        names = handle.read().split()
+    nets = {}
+    for name in names:
+        inst = block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+        assert inst is not None, f"no cell for {name}"
+        net = inst.findITerm("SE").getNet()
+        nets[net.getName()] = net
+    for net in nets.values():
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"eco1 {step}: scan enable nets taken up: {' '.join(sorted(nets))}", flush=True)
+
 
 # ============================================================================
-# Hold: buffers ahead of the ECO's endpoints
+# Hold: buffers ahead of the listed endpoints
 # ============================================================================
 
 # A BUFx2 adds about 10 ps at FF and at most 25 ps at SS on a short net, as
-# in the base's hold step, and each endpoint is lifted to the same margin
-assert step == "hold", f"unknown step {step}"
-margin = 5.0
+# in the base's hold step, and each endpoint is lifted to the margin. A base
+# endpoint listed at another corner alone has no SS setup figure in the
+# lists. The repair sessions are at SS, so it is read here.
 buffer_fast = 10.0
 buffer_slow = 25.0
 setup_guard = 10.0
 
-hold, setup = {}, {}
-for listed in os.environ["HOLD_LISTS"].split():
-    with open(f"{reports}/eco1_list.{listed}.txt") as handle:
-        for line in handle:
-            name, hold_slack, setup_slack = line.split()
-            name = name.replace("\\", "")
-            if hold_slack != "none":
-                hold[name] = min(float(hold_slack), hold.get(name, math.inf))
-            if setup_slack != "none" and listed.endswith(".SS"):
-                setup[name] = min(float(setup_slack), setup.get(name, math.inf))
 
+def read_lists():
+    hold, setup = {}, {}
+    for listed in os.environ["HOLD_LISTS"].split():
+        with open(f"{reports}/eco1_list.{listed}.txt") as handle:
+            for line in handle:
+                name, hold_slack, setup_slack = line.split()
+                name = name.replace("\\", "")
+                if hold_slack != "none":
+                    hold[name] = min(float(hold_slack), hold.get(name, math.inf))
+                if setup_slack != "none" and listed.endswith(".SS"):
+                    setup[name] = min(float(setup_slack), setup.get(name, math.inf))
+    return hold, setup
+
+
+def hold_buffers(hold, setup, margin):
+    for name, slack in hold.items():
+        if slack < margin and name not in setup:
+            try:
+                setup[name] = float(tcl(f"get_property [get_pins {{{name}}}] slack_max"))
+            except (ValueError, RuntimeError):
+                pass
+
+    buffer_master = design.getDb().findMaster("BUFx2_ASAP7_75t_L")
+    added, skipped, index = [], [], 0
+    for name, slack in sorted(hold.items()):
+        if slack >= margin:
+            continue
+        count = math.ceil((margin - slack) / buffer_fast)
+        room = setup.get(name)
+        if room is None or room - count * buffer_slow < setup_guard:
+            skipped.append(f"{name} hold {slack:.1f} setup {room}")
+            continue
+        inst_name, pin_name = name.rsplit("/", 1)
+        inst = block.findInst(inst_name)
+        if inst is None:
+            inst = block.findInst(inst_name.replace("[", "\\[").replace("]", "\\]"))
+        assert inst is not None, f"no cell for {name}"
+        term = inst.findITerm(pin_name)
+        feed = term.getNet()
+        term.disconnect()
+        box = term.getBBox()
+        for _ in range(count):
+            while block.findInst(f"eco1_{step}_hold_{index}") is not None:
+                index += 1
+            buffer = odb.dbInst_create(block, buffer_master, f"eco1_{step}_hold_{index}")
+            output = odb.dbNet_create(block, f"eco1_{step}_hold_{index}_net")
+            buffer.findITerm("A").connect(feed)
+            buffer.findITerm("Y").connect(output)
+            buffer.setLocation(box.xCenter(), box.yCenter())
+            buffer.setPlacementStatus("PLACED")
+            added.append(buffer)
+            feed = output
+        term.connect(feed)
+    tcl("global_connect")
+    print(f"eco1 {step}: {sum(1 for slack in hold.values() if slack < margin)} endpoints under {margin} ps "
+          f"of hold, {len(added)} buffers, {len(skipped)} left", flush=True)
+    for line in skipped:
+        print(f"eco1 {step}: left {line}")
+    if added:
+        fill_removed = free_sites(block, added)
+        with open(f"{reports}/eco1_{step}_hold_fill_removed.txt", "w") as handle:
+            handle.write("".join(f"{name} {master}\n" for name, master in fill_removed))
+    return added
+
+
+# ============================================================================
+# Repair and last round
+# ============================================================================
+
+# The repair step buffers the nets over a limit on the routed edit and puts
+# hold buffers ahead of the endpoints that the lists of the edit give, in
+# one route. Its endpoints are lifted to 15 ps: in run P42 that route moved
+# clock wires of the register file's tree, which took 9.5 to 10.2 ps of
+# hold from its endpoints at FF, on top of what the repeaters took from
+# the paths that they shorten.
+#
+# The last round reads the repaired database's extracted wires and lists.
+# It mends what is still over a slew or capacitance limit, and lifts any
+# endpoint under 1 ps of hold, and routes only if it changed something.
+assert step in ("repair", "last"), f"unknown step {step}"
 snapshot = Snapshot(design)
-buffer_master = design.getDb().findMaster("BUFx2_ASAP7_75t_L")
-added, skipped, index = [], [], 0
-for name, slack in sorted(hold.items()):
-    if slack >= margin:
-        continue
-    count = math.ceil((margin - slack) / buffer_fast)
-    room = setup.get(name)
-    if room is None or room - count * buffer_slow < setup_guard:
-        skipped.append(f"{name} hold {slack:.1f} setup {room}")
-        continue
-    inst_name, pin_name = name.rsplit("/", 1)
-    inst = block.findInst(inst_name)
-    if inst is None:
-        inst = block.findInst(inst_name.replace("[", "\\[").replace("]", "\\]"))
-    assert inst is not None, f"no cell for {name}"
-    term = inst.findITerm(pin_name)
-    feed = term.getNet()
-    term.disconnect()
-    box = term.getBBox()
-    for _ in range(count):
-        while block.findInst(f"eco1_hold_{index}") is not None:
-            index += 1
-        buffer = odb.dbInst_create(block, buffer_master, f"eco1_hold_{index}")
-        output = odb.dbNet_create(block, f"eco1_hold_{index}_net")
-        buffer.findITerm("A").connect(feed)
-        buffer.findITerm("Y").connect(output)
-        buffer.setLocation(box.xCenter(), box.yCenter())
-        buffer.setPlacementStatus("PLACED")
-        added.append(buffer)
-        feed = output
-    term.connect(feed)
-tcl("global_connect")
-print(f"eco1 hold: {sum(1 for slack in hold.values() if slack < margin)} endpoints under {margin} ps, "
-      f"{len(added)} buffers, {len(skipped)} left", flush=True)
-for line in skipped:
-    print(f"eco1 hold: left {line}")
+hold, setup = read_lists()
+if step == "repair":
+    with open(f"{reports}/eco_change.json") as handle:
+        margin_nets = set(json.load(handle)["rerouted"])
+    slew_added, _ = repair_slew(snapshot, violating_nets(margin_nets), ecos_cells([]))
+    hold_added = hold_buffers(hold, setup, 15.0)
+    with open(f"{reports}/eco1_repair_cells.txt", "w") as handle:
+        handle.write("".join(f"{inst.getName()}\n" for inst in slew_added + hold_added))
+else:
+    names = violating_nets()
+    slew_added = repair_slew(snapshot, names, ecos_cells(["repair"]))[0] if names else []
+    hold_added = hold_buffers(hold, setup, 1.0)
 
-if added:
-    fill_removed = free_sites(block, added)
-    print(f"eco1 hold: {len(fill_removed)} fill cells taken out for the buffers")
-    with open(f"{reports}/eco1_hold_fill_removed.txt", "w") as handle:
-        handle.write("".join(f"{name} {master}\n" for name, master in fill_removed))
-    snapshot.legalize(added)
-    snapshot.route("hold", reports)
+if slew_added or hold_added:
+    legalize(snapshot, slew_added + hold_added)
+    take_up_scan_enables()
+    snapshot.route(step, reports)
 design.writeDb(f"{build}/{os.environ['OUTPUT']}.odb")
 write_parasitics(design, f"{build}/{os.environ['OUTPUT']}.spef")
