@@ -143,8 +143,11 @@ def repair_slew(snapshot, names, ours):
     slew_faults, cap_faults = violations()
     print(f"eco1 {step}: {slew_faults} slew and {cap_faults} capacitance faults on the routed wires, "
           f"{len(names)} nets", flush=True)
+    # Three BUFx4 repeaters between coarse_delay[0] and ref_cfg_coarse_delay[0],
+    # a one-cycle path from clk_axi to clk_core, missed setup by 23.7 ps at SS
+    # in run P43. BUFx6f on the same wires read +40.3 ps, BUFx12f +47.0 ps.
     nets = [block.findNet(name) for name in names]
-    repeaters, fill_removed = insert_repeaters(block, nets, "BUFx4_ASAP7_75t_L", f"{step}_repeater")
+    repeaters, fill_removed = insert_repeaters(block, nets, "BUFx6f_ASAP7_75t_L", f"{step}_repeater")
     along = {repeater.findITerm("A").getNet().getName() for repeater in repeaters}
     print(f"eco1 {step}: {len(repeaters)} repeaters along the routes of {len(along & set(names))} nets",
           flush=True)
