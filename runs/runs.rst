@@ -57,6 +57,7 @@ P34  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,7
 P34  duskwing         routed    +29.3      0.0          +1.9  78       0     2,809.7
 P36  duskwing_eco1    routed    +26.7      0.0          -0.2  n/m      0     2,858.8
 P39  duskwing_eco1    routed    +29.5      0.0          +3.1  n/m      0     2,871.9
+P44  duskwing_eco1    routed    +16.2      0.0          +4.8  n/m      0     2,886.2
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -127,6 +128,15 @@ the window with a slew step on three times the wire parasitics and was
 stopped before its hold step; P39 has the slew step on the platform's own
 parasitics. Their figures are the sign-off command's; the global route's
 overflow of an ECO is not measured. Their record is p36_p39_eco1.rst.
+
+P40 to P44 changed only the ECO's repair, in the same build. P40 estimated
+the nets that it buffers at three times the wire parasitics and left 96
+pins over the slew limit; P41 put repeaters on the routed paths and left
+one; P42 added the nets within a tenth of the limit and left none, but its
+route took about 10 ps of hold at FF from the register file's endpoints;
+P43 lifted them to 15 ps and missed setup by 23.7 ps behind three BUFx4
+repeaters; P44 has BUFx6f repeaters. P40 to P43 were not signed off. Their
+record is p40_p44_eco1_repair.rst.
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths

@@ -27,19 +27,19 @@ duskwing,synth_cells,14732
 duskwing,timed_endpoints,14145
 duskwing,wire_length_um,273447
 duskwing_eco1,bench_cycles_per_sample,36
-duskwing_eco1,cell_area_um2,2871.88
+duskwing_eco1,cell_area_um2,2886.17
 duskwing_eco1,core_area_um2,75796.9
 duskwing_eco1,die_area_um2,76052.1
 duskwing_eco1,excepted_endpoints,1196
 duskwing_eco1,exceptions,10
-duskwing_eco1,hold_slack_ns,0.003115
+duskwing_eco1,hold_slack_ns,0.004775
 duskwing_eco1,max_delays_ns,2.71266
 duskwing_eco1,period_ns,0.90422
-duskwing_eco1,power_mw,235.971
-duskwing_eco1,setup_slack_ns,0.029511
+duskwing_eco1,power_mw,235.969
+duskwing_eco1,setup_slack_ns,0.016197
 duskwing_eco1,synth_cells,14942
 duskwing_eco1,timed_endpoints,14433
-duskwing_eco1,wire_length_um,304840
+duskwing_eco1,wire_length_um,297858
 reference_path,bench_cycles_per_sample,36
 reference_path,cell_area_um2,1349.13
 reference_path,core_area_um2,2750.84
