@@ -209,9 +209,9 @@ session, as the flow's routed reports are.
 4.2 Partition budgets
 -------------------------------------------------------------------------------
 
-The figures in this section come from the databases of run P26 (both
-partitions and the top's tree) and run P27 (the top's routed database).
-They will be refreshed from the release run.
+The figures in this section come from run P45, made from an empty build
+at commit b96aee5, for the partitions and the top's clock tree, and from
+run P44 for the routed top after ECO 1.
 
 Each partition keeps 200 ps of each 904.22 ps cycle at every port, and the
 top owns the remaining 704.22 ps. Both are counted from the mean clock
@@ -229,22 +229,22 @@ both            shift   clk_shift   5000         5000          all but clk, scan
 A partition's insertion delay is the mean clock arrival at its registers from
 its clk pin, written by each view's session. The top's tree aims each
 partition's clk pin at the top's own mean register arrival less that insertion
-delay, so that the partition's registers see the top's mean. P26's tree set
-that mean at 496.0 ps at SS with placement parasitics. The insertion delays,
+delay, so that the partition's registers see the top's mean. P45's tree set
+that mean at 495.8 ps at SS with placement parasitics. The insertion delays,
 each the mean of the late arrivals at one corner, and the targets at SS are
 given in the following table.
 
 =============== ========= ======== ======== ======== ==============
 Partition       Registers SS (ps)  TT (ps)  FF (ps)  Target SS (ps)
 =============== ========= ======== ======== ======== ==============
-reference_path  773       173.4    130.9    106.2    322.6
-canceller_slice 4,572     283.0    210.3    169.1    213.0
+reference_path  773       173.4    130.9    106.2    322.4
+canceller_slice 4,572     283.0    210.3    169.1    212.8
 =============== ========= ======== ======== ======== ==============
 
 The reference partition's registers lie from 164.0 to 187.5 ps after its
-pin at SS, and the slice's from 248.3 to 349.0 ps. In P26's tree the
-reference partition's pin arrives 4.8 ps after its target and the slices'
-pins 1.5 to 12.2 ps before theirs, at SS with placement parasitics.
+pin at SS, and the slice's from 248.3 to 349.0 ps. In P45's tree the
+reference partition's pin arrives 5.0 ps after its target and the slices'
+pins 1.3 to 12.0 ps before theirs, at SS with placement parasitics.
 
 The static IR drop allowed from the chip grid to any cell is 3% of each
 rail. It is shared as 2% in the top's grid and 1% in each partition's. The
@@ -255,16 +255,16 @@ following table.
 =============== ====== ============== ============== ================= =====
 Level           Share  Drop, VDD      Drop, VSS      Power (mW)        Run
 =============== ====== ============== ============== ================= =====
-reference_path  1%     0.15%          0.14%          7.53              P26
-canceller_slice 1%     0.47%          0.41%          55.06 each        P26
-duskwing        2%     1.66%          4.41%          235.89 with       P27
+reference_path  1%     0.15%          0.14%          7.53              P45
+canceller_slice 1%     0.47%          0.41%          55.06 each        P45
+duskwing        2%     1.82%          1.78%          235.97 with       P44
                                                      partitions
 =============== ====== ============== ============== ================= =====
 
 The top's figures are the sign-off command's, which draws each partition
 strap's whole current at one node in the strap's middle. With each
-partition's power drawn along its straps instead (``make ir-top``), the
-top reads 0.645% on VDD and 0.380% on VSS (run P27).
+partition's power drawn along its straps instead (``make eco1-ir-top``),
+the top reads 0.620% on VDD and 0.360% on VSS (run P44).
 
 4.3 Top budgets
 -------------------------------------------------------------------------------

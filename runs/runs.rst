@@ -58,6 +58,9 @@ P34  duskwing         routed    +29.3      0.0          +1.9  78       0     2,8
 P36  duskwing_eco1    routed    +26.7      0.0          -0.2  n/m      0     2,858.8
 P39  duskwing_eco1    routed    +29.5      0.0          +3.1  n/m      0     2,871.9
 P44  duskwing_eco1    routed    +16.2      0.0          +4.8  n/m      0     2,886.2
+P45  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
+P45  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
+P45  duskwing         routed    +29.3      0.0          +1.9  78       0     2,809.7
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -137,6 +140,12 @@ route took about 10 ps of hold at FF from the register file's endpoints;
 P43 lifted them to 15 ps and missed setup by 23.7 ps behind three BUFx4
 repeaters; P44 has BUFx6f repeaters. P40 to P43 were not signed off. Their
 record is p40_p44_eco1_repair.rst.
+
+P45 is release 1.2's ``make signoff`` from a fresh clone at commit b96aee5
+with an empty build. It built and signed off both partitions and the top
+from synthesis, with P34's and P35's figures, and was stopped after ECO 1's edit step,
+before ECO 1's sign-off and the checks on the ECO's top. Its record is
+"P45: release 1.2 run, first part".
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
