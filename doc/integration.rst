@@ -209,9 +209,8 @@ session, as the flow's routed reports are.
 4.2 Partition budgets
 -------------------------------------------------------------------------------
 
-The figures in this section come from run P45, made from an empty build
-at commit b96aee5, for the partitions and the top's clock tree, and from
-run P44 for the routed top after ECO 1.
+The figures in this section come from run P45, release 1.2's run from an
+empty build at commit b96aee5.
 
 Each partition keeps 200 ps of each 904.22 ps cycle at every port, and the
 top owns the remaining 704.22 ps. Both are counted from the mean clock
@@ -257,14 +256,14 @@ Level           Share  Drop, VDD      Drop, VSS      Power (mW)        Run
 =============== ====== ============== ============== ================= =====
 reference_path  1%     0.15%          0.14%          7.53              P45
 canceller_slice 1%     0.47%          0.41%          55.06 each        P45
-duskwing        2%     1.82%          1.78%          235.97 with       P44
+duskwing        2%     1.82%          1.78%          235.97 with       P45
                                                      partitions
 =============== ====== ============== ============== ================= =====
 
 The top's figures are the sign-off command's, which draws each partition
 strap's whole current at one node in the strap's middle. With each
 partition's power drawn along its straps instead (``make eco1-ir-top``),
-the top reads 0.620% on VDD and 0.360% on VSS (run P44).
+the top reads 0.620% on VDD and 0.360% on VSS (run P45).
 
 4.3 Top budgets
 -------------------------------------------------------------------------------

@@ -61,6 +61,7 @@ P44  duskwing_eco1    routed    +16.2      0.0          +4.8  n/m      0     2,8
 P45  reference_path   routed    +14.8      0.0          +3.2  0        0     1,349.1
 P45  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
 P45  duskwing         routed    +29.3      0.0          +1.9  78       0     2,809.7
+P45  duskwing_eco1    routed    +16.2      0.0          +4.8  n/m      0     2,886.2
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -142,10 +143,13 @@ repeaters; P44 has BUFx6f repeaters. P40 to P43 were not signed off. Their
 record is p40_p44_eco1_repair.rst.
 
 P45 is release 1.2's ``make signoff`` from a fresh clone at commit b96aee5
-with an empty build. It built and signed off both partitions and the top
-from synthesis, with P34's and P35's figures, and was stopped after ECO 1's edit step,
-before ECO 1's sign-off and the checks on the ECO's top. Its record is
-"P45: release 1.2 run, first part".
+with an empty build, made in two invocations at that commit in the same
+clone and build. The first built both partitions and the top from
+synthesis and signed them off, with P34's and P35's figures, and was
+stopped after ECO 1's edit step; the second found those stages up to date,
+signed the levels off again, built the rest of the ECO, signed it off as
+duskwing_eco1 with P44's figures and ran the project's checks on the ECO's
+top. Its record is "P45: release 1.2".
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
