@@ -92,6 +92,13 @@ hold rounds gave P34's lines, for example the last::
     eco hold: 209 endpoints under 5.0 ps, 316 buffers, 0 left
     eco hold: 525 nets to route again
 
+The placed timing reports and pictures of the three levels are not made
+by ``make signoff``. Made afterwards in P45's build with ``make
+build/LEVEL/reports/3_place.func.timing.txt``, which found the placed
+databases up to date, the pictures are byte for byte those committed in
+runs/ (P30's for the partitions, P34's for the top), and the first 36 lines
+of each functional report equal the committed excerpts.
+
 ECO 1's build then began on this database. The edit step took 1,705 s,
 printed the lines of P39's edit step, which P40 to P44 kept, and wrote a
 database byte for byte P39's.
