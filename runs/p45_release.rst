@@ -99,7 +99,7 @@ databases up to date, the pictures are byte for byte those committed in
 runs/ (P30's for the partitions, P34's for the top), and the first 36 lines
 of each functional report equal the committed excerpts.
 
-ECO 1's build then began on this database. The edit step took 1,705 s,
+ECO 1's build then began on the top's final database. The edit step took 1,705 s,
 printed the lines of P39's edit step, which P40 to P44 kept, and wrote a
 database byte for byte P39's.
 
