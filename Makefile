@@ -313,6 +313,26 @@ ir-top:
 	$(PYTHON_EXE) scripts/ir_top.py --odb $(FINAL_ROOT)/duskwing/6_final.odb --signoff $(SIGNOFF_ROOT) \
 	  --view-libs $(duskwing_VIEW_LIBS_TT) --reports $(BUILD_ROOT)/ir_top
 
+# Power by cell class and register, from the sign-off runs' power checks and
+# each register's load rate in the workload run
+POWER_REPORTS := $(BUILD_ROOT)/power
+POWER_LEVELS  := canceller_slice=dut.u_slice0 reference_path=dut.u_reference duskwing=dut
+
+.PHONY: power-analysis
+power-analysis:
+	$(PYTHON_EXE) scripts/register_activity.py --out $(POWER_REPORTS)/activity --source-root . \
+	  $(foreach entry,$(POWER_LEVELS),--level $(word 1,$(subst =, ,$(entry)))=$(FINAL_ROOT)/$(word 1,$(subst =, ,$(entry)))/1_synth.v=$(word 2,$(subst =, ,$(entry))))
+	$(PYTHON_EXE) scripts/register_activity.py --out $(POWER_REPORTS)/activity_eco1 \
+	  --source-root $(FINAL_ROOT)/duskwing_eco1/src --level duskwing_eco1=$(FINAL_ROOT)/duskwing_eco1/1_synth.v=dut
+	set -e; for level in canceller_slice reference_path duskwing; do \
+	  $(PYTHON_EXE) scripts/power_breakdown.py --signoff $(SIGNOFF_ROOT)/$$level --level $$level \
+	    --netlist $(FINAL_ROOT)/$$level/6_final.v --activity $(POWER_REPORTS)/activity/register_activity.tsv \
+	    --out $(POWER_REPORTS)/$$level; \
+	done
+	$(PYTHON_EXE) scripts/power_breakdown.py --signoff $(SIGNOFF_ROOT)/duskwing_eco1 --level duskwing_eco1 \
+	  --netlist $(FINAL_ROOT)/duskwing_eco1/6_final.v --activity $(POWER_REPORTS)/activity_eco1/register_activity.tsv \
+	  --out $(POWER_REPORTS)/duskwing_eco1
+
 measure:
 	@$(MAKE) --no-print-directory -k measure-slvt measure-utilization measure-channels \
 	  measure-m7 measure-clocks

@@ -257,6 +257,31 @@ at 2 mW at full rate. In the top's drop analysis each partition's supply pins
 carry that partition's own total power, cells at workload activity and
 macros, from its own sign-off run.
 
+The power of each level is read by the sign-off command on the top's
+workload run (typical corner, func mode, final netlists with routed
+parasitics). Release 1.3 recovers power with function, ports, outline,
+floorplan and every other limit unchanged, mainly by clock gates on the
+partitions' registers that load far less often than every cycle. Its
+targets were derived, before any change, from the analysis of release 1.2
+in the record "P45 power analysis: release 1.2", and are given in the
+following table.
+
+================= ================= ================ =======================
+Level             Release 1.2 (P45) Release 1.3      Derivation
+================= ================= ================ =======================
+reference_path    7.53 mW           at most 6.9 mW   about 440 flops gated
+canceller_slice   55.06 mW          at most 52.2 mW  about 1,800 flops gated
+duskwing          235.89 mW         at most 223.9 mW 4 slices, reference,
+                                                     8.13 mW of its own
+duskwing_eco1     235.97 mW         at most 224.2 mW 5% below release 1.2
+================= ================= ================ =======================
+
+Of release 1.2's 236.0 mW, 134.9 mW is the 17 macros' (Liberty power and 2
+mW each), which clock gating does not change. The rest, 101.1 mW, is the
+cells', of which the slices' free-running flops and clock buffers are the
+largest share. The targets are the command's power_mw figures, set as goals
+in each level's sign-off configuration.
+
 9 Timing budgets
 ===============================================================================
 

@@ -89,6 +89,7 @@ step bus_report   openroad -python -no_splash -exit scripts/bus_report.py \
 # The top's drop reads the power that sign-off writes
 wait
 step ir_top       make eco1-ir-top
+step power        make power-analysis
 
 failed=$(grep -c "FAILED" $summary)
 echo "signoff: $failed steps failed" | tee -a $summary

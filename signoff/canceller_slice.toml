@@ -78,3 +78,13 @@ needs   = ["build/canceller_slice/scan_chains.json", "build/canceller_slice/6_fi
 build   = "python3 tests/cases/scan_shift/damage_chain.py drop build/canceller_slice/scan_chains.json build/canceller_slice/scan_chains.json build/canceller_slice/scan_chains.json"
 command = "make scan-shift SCAN_LEVELS=canceller_slice"
 says    = "scan shift: 3 of 4 chains passed"
+
+# ------------------------------------------------------------------------------
+# Power goal of release 1.3
+# ------------------------------------------------------------------------------
+
+# Set from the analysis of release 1.2 (record "P45 power analysis: release
+# 1.2", section 4) before the first change of the revision.
+[[goal]]
+figure = "power_mw"
+max    = 52.2

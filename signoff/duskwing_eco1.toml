@@ -381,3 +381,13 @@ needs   = ["build/duskwing_eco1/6_final.odb"]
 build   = "openroad -python -no_init -no_splash -exit tests/cases/measure_m7/draw_wire.py build/duskwing_eco1/6_final.odb build/duskwing_eco1/6_final.odb"
 command = "openroad -python -no_init -no_splash -exit scripts/measure_layout.py m7 build/duskwing_eco1/6_final.odb"
 says    = "m7: FAIL"
+
+# ------------------------------------------------------------------------------
+# Power goal of release 1.3
+# ------------------------------------------------------------------------------
+
+# Set from the analysis of release 1.2 (record "P45 power analysis: release
+# 1.2", section 4) before the first change of the revision.
+[[goal]]
+figure = "power_mw"
+max    = 224.2

@@ -85,3 +85,13 @@ needs   = ["build/reference_path/6_final.odb", "build/reference_path/6_final.spe
 build   = "sh -c 'cat tests/cases/measure_clocks/clock_slew_limit.sdc >> constraints/reference_path.func.sdc'"
 command = "make measure-clocks LEVELS=reference_path MEASURE_CORNERS=SS"
 says    = "sets a clock slew limit, which no measurement checks"
+
+# ------------------------------------------------------------------------------
+# Power goal of release 1.3
+# ------------------------------------------------------------------------------
+
+# Set from the analysis of release 1.2 (record "P45 power analysis: release
+# 1.2", section 4) before the first change of the revision.
+[[goal]]
+figure = "power_mw"
+max    = 6.9
