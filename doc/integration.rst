@@ -123,12 +123,13 @@ which the frozen top was built, are left as they are. At the loads that
 the top puts on the partitions' pins (0.7 to 16.2 fF) they are early by
 0.17 to 1.05 ps, which makes the top's hold checks there pessimistic by
 that much. The SS and TT views have the same fault, on the optimistic side
-for setup at SS, and are not corrected (an open item). The top's views hold no arcs for the
-AXI4-Lite ports and rst_axi_n, which are timed on clk_axi behind the
-block's own clock gate, so those ports are timed from the budgets of
-section 4.3 instead. The top's setup arc on rst_core_n is its synchronizer
-path against the one-period bound of the constraints, without the clock's
-insertion delay.
+for setup at SS, and are not corrected (an open item). The reference
+partition's SS arcs are early by 0.3 to 1.5 ps at 1.44 fF. The top's views
+hold no arcs for the AXI4-Lite ports and rst_axi_n, which are timed on
+clk_axi behind the block's own clock gate, so those ports are timed from
+the budgets of section 4.3 instead. The top's setup arc on rst_core_n is
+its synchronizer path against the one-period bound of the constraints,
+without the clock's insertion delay.
 
 Every input pin carries the 320 ps max_transition of the kit's cells, and
 every output pin a max_capacitance, so that the chip's repair and checks
