@@ -10,7 +10,9 @@ of every level had been committed, so the record does not show whether each
 of its fixes reached the plan before that RTL or the RTL after it. The
 station change after the first full layout pass had a review of its own, and
 so had ECO 1, which changes the top after release 1.1. The bench runs named in
-the last column are runs of the top-level testbench (``+test=NAME``).
+the last column are runs of the top-level testbench (``+test=NAME``). The
+RTL is frozen at commit 98c3479, and every later change needs a reason from a
+report, a review or a failing test.
 
 1 First review
 ===============================================================================
@@ -110,6 +112,12 @@ The review found the following sound:
   exception
 * the bus latencies (reference 3 cycles at every slice, receive 2, cancelled
   1, residual 2)
+
+Another change of the top after the freeze gates the AXI slave's
+ready and valid outputs with the synchronized AXI reset. Its reason is the
+bench run reset_edges, which caught a transfer taken on the first clk_axi
+edge of an AXI reset. In test mode the gate is held open, so that rst_axi_n
+reaches no output in scan shift (run P25).
 
 4 Review of ECO 1
 ===============================================================================
