@@ -181,8 +181,8 @@ north  0.42 - 0.96  cfg_enable, cfg_adapt, cfg_nco_step, cfg_mu, cfg_epsilon,
 -------------------------------------------------------------------------------
 
 The outline follows from the synthesis at RTL freeze (commit 98c3479) as
-shown in the following table. The present RTL synthesizes to 47,768 cells
-with the same 4,568 flops and 16 clock gates.
+shown in the following table. The present RTL synthesizes to 10,983 cells
+with the same 772 flops and no clock gate.
 
 ================================= ============ ===============================
 Item                              Value        Note

@@ -257,7 +257,7 @@ Level           Share  Drop, VDD      Drop, VSS      Power (mW)        Run
 =============== ====== ============== ============== ================= =====
 reference_path  1%     0.15%          0.14%          7.53              P45
 canceller_slice 1%     0.47%          0.41%          55.06 each        P45
-duskwing        2%     1.82%          1.78%          235.97 with       P45
+duskwing_eco1   2%     1.82%          1.78%          235.97 with       P45
                                                      partitions
 =============== ====== ============== ============== ================= =====
 

@@ -39,8 +39,8 @@ canceller slice     canceller_slice  u_slice0..3  24,000     4 x fakeregfile_64x
 =================== ================ ============ ========== ======================
 
 The partitions are hardened once each, and the four slices are four
-placements of one slice layout. The cell counts of the first synthesis are
-given in the README, section 1.
+placements of one slice layout. The cell counts at RTL freeze are given in
+the Duskwing partition floorplans, sections 2.1 and 3.1.
 
 2 Reference partition
 ===============================================================================

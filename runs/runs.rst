@@ -72,8 +72,8 @@ estimate and its hold the clock tree stage's estimate, and its DRC count
 (*) is the router's in round 9, which had not finished when that pass
 ended. P16 continued P15's detailed route and was stopped in its tenth
 iteration (*: the count after the ninth). P17 to P19 are sign-off figures
-and the runs of the README's figures; P17 to P20 have their record in
-p16_p20_second_pass.rst. The top's figures in P19 are its own registers'
+and were the runs of that time's published figures; P17 to P20 have their
+record in "P16 to P20: partitions through sign-off, the top to GDS". The top's figures in P19 are its own registers'
 and ports' paths on the partitions' Liberty views, and its cell area is
 that of its own cells; its sign-off DRC deck found 46,840 markers in the
 grid's via stacks besides the router's two faults. P20 was not signed off:
@@ -157,4 +157,7 @@ flat and on the partitions' views and changed how the views are written
 (record: Partition views and the boundary hold misses). The second set the
 top's via stacks and M8 straps after P21 (record: Top grid, IR drop, via
 stacks and deck). The grid study on P30's routed top chose the band
-(record: Top grid, mid-height band).
+(record: Top grid, mid-height band). The mutants that survive the bench
+are studied in the record "Surviving mutants", and release 1.2's power is
+broken down by class, unit and register in the record "P45 power analysis:
+release 1.2", which sets release 1.3's targets.
