@@ -110,8 +110,9 @@ reason = "registers are 32-bit words and address bits 1:0 are ignored (interface
 # Frozen base
 # ------------------------------------------------------------------------------
 
-# The ECO starts from release 1.1's routed top. The cells that it removes are
-# listed below, each group with its reason in the one reason of the table.
+# The ECO starts from the base's routed top. The cells that it removes are
+# listed below, with their reason in the one reason of the table. make
+# writes the list from the edit step's report each time the edit runs.
 [frozen]
 start  = "build/duskwing/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]

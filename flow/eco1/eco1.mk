@@ -59,9 +59,14 @@ $(ECO1)/stamps/edit.sha: $(BUILD_ROOT)/%/stamps/edit.sha: $(ECO1)/1_synth.v $(DU
 	$(call stamp,$(ECO1)/1_synth.v $(DUSKWING)/6_final.odb $(DUSKWING)/1_synth.v $(DUSKWING)/scan_chains.json \
 	  $(ECO1_COMPARE_LIBS) flow/eco1/edit.py flow/eco1/layout.py flow/eco1/route.tcl $(FLOW_SCRIPTS),)
 
+# The edit step's own report names the base cells that it removes, and
+# those names are written into the sign-off configuration's frozen
+# exceptions, since a rebuilt top can name its cells differently.
 $(ECO1)/5_1_edit.odb: $(BUILD_ROOT)/%/5_1_edit.odb: $(BUILD_ROOT)/%/stamps/edit.sha
 	$(call run,5_1_edit,$(eco1_environment) BASE_BUILD=$(DUSKWING) COMPARE_LIBS="$(ECO1_COMPARE_LIBS)" \
 	  THREADS=$(duskwing_ROUTE_THREADS) openroad -python -no_splash -exit flow/eco1/edit.py)
+	$(call run,5_1_frozen_except,$(PYTHON_EXE) flow/eco1/frozen_except.py $(ECO1)/reports/eco_change.json \
+	  signoff/duskwing_eco1.toml)
 
 # ============================================================================
 # Repair of the ECO's own paths
