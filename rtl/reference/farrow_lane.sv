@@ -4,6 +4,7 @@
 
 module farrow_lane (
     input  logic               clk,
+    input  logic [4:0]         stage_enable,
     input  logic [5:0]         fine_delay,
     input  logic signed [15:0] node_a,
     input  logic signed [15:0] node_b,
@@ -99,10 +100,12 @@ module farrow_lane (
     logic signed [19:0] coefficient_0;
 
     always_ff @(posedge clk) begin
-        coefficient_3 <= 20'(wide_d - wide_a + 22'sd3 * (wide_b - wide_c));
-        coefficient_2 <= 20'(22'sd3 * (wide_a + wide_c) - 22'sd6 * wide_b);
-        coefficient_1 <= 20'(22'sd6 * wide_c - 22'sd2 * wide_a - 22'sd3 * wide_b - wide_d);
-        coefficient_0 <= 20'(22'sd6 * wide_b);
+        if (stage_enable[0]) begin
+            coefficient_3 <= 20'(wide_d - wide_a + 22'sd3 * (wide_b - wide_c));
+            coefficient_2 <= 20'(22'sd3 * (wide_a + wide_c) - 22'sd6 * wide_b);
+            coefficient_1 <= 20'(22'sd6 * wide_c - 22'sd2 * wide_a - 22'sd3 * wide_b - wide_d);
+            coefficient_0 <= 20'(22'sd6 * wide_b);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -110,19 +113,27 @@ module farrow_lane (
     // ------------------------------------------------------------------------
 
     // Each step takes FINE from its own copy, since one register driving all
-    // six steps of both lanes costs a buffer tree in the cycle. The copies
-    // lag by one cycle, which is never seen, because REF_DELAY is protected
-    // while the path is enabled and the path clears for 256 cycles after
-    // enable. keep stops synthesis from merging them.
+    // six steps of both lanes costs a buffer tree in the cycle. A copy loads
+    // with the step that it feeds, whose enable is open while the path is
+    // stopped. REF_DELAY changes only then, because it is protected while
+    // the path is enabled and the path clears for 256 cycles after enable,
+    // so the copies always hold FINE when a sample passes. keep stops
+    // synthesis from merging them.
     logic [5:0] fraction_2;
     logic [5:0] fraction_1;
     logic [5:0] fraction_0;
 
     (* keep *)
     always_ff @(posedge clk) begin
-        fraction_2 <= fine_delay;
-        fraction_1 <= fine_delay;
-        fraction_0 <= fine_delay;
+        if (stage_enable[1]) begin
+            fraction_2 <= fine_delay;
+        end
+        if (stage_enable[2]) begin
+            fraction_1 <= fine_delay;
+        end
+        if (stage_enable[3]) begin
+            fraction_0 <= fine_delay;
+        end
     end
 
     // Bounds of the nodes give 21 bits for horner_2 and horner_1, 22 for horner_0.
@@ -134,14 +145,20 @@ module farrow_lane (
     logic signed [19:0] coefficient_0_delayed_twice;
 
     always_ff @(posedge clk) begin
-        horner_2                    <= 21'(horner_step(22'(coefficient_3), fraction_2, coefficient_2));
-        coefficient_1_delayed       <= coefficient_1;
-        coefficient_0_delayed       <= coefficient_0;
+        if (stage_enable[1]) begin
+            horner_2                    <= 21'(horner_step(22'(coefficient_3), fraction_2, coefficient_2));
+            coefficient_1_delayed       <= coefficient_1;
+            coefficient_0_delayed       <= coefficient_0;
+        end
 
-        horner_1                    <= 21'(horner_step(22'(horner_2), fraction_1, coefficient_1_delayed));
-        coefficient_0_delayed_twice <= coefficient_0_delayed;
+        if (stage_enable[2]) begin
+            horner_1                    <= 21'(horner_step(22'(horner_2), fraction_1, coefficient_1_delayed));
+            coefficient_0_delayed_twice <= coefficient_0_delayed;
+        end
 
-        horner_0                    <= horner_step(22'(horner_1), fraction_0, coefficient_0_delayed_twice);
+        if (stage_enable[3]) begin
+            horner_0                    <= horner_step(22'(horner_1), fraction_0, coefficient_0_delayed_twice);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -180,7 +197,9 @@ module farrow_lane (
     end
 
     always_ff @(posedge clk) begin
-        scaled <= 21'(scaled_sum >>> 16);
+        if (stage_enable[4]) begin
+            scaled <= 21'(scaled_sum >>> 16);
+        end
     end
 
     always_comb begin

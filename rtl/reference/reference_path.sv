@@ -88,11 +88,14 @@ module reference_path (
         end
     end
 
+    // Running starts with the address back at 0, so it holds while running
     always_ff @(posedge clk) begin
-        if (clearing) begin
-            clear_address <= clear_address + 8'd1;
-        end else begin
-            clear_address <= 8'd0;
+        if (!running) begin
+            if (clearing) begin
+                clear_address <= clear_address + 8'd1;
+            end else begin
+                clear_address <= 8'd0;
+            end
         end
     end
 
@@ -102,9 +105,9 @@ module reference_path (
 
     logic       accept;
     logic       emit;
+    logic       count_enable;
     logic [3:0] slot_wait;
     logic [7:0] write_pointer;
-    logic [7:0] read_address;
     logic [7:0] accepted_count;
 
     assign accept = tx_valid_q && active && (slot_wait == 4'd0);
@@ -120,21 +123,21 @@ module reference_path (
         end
     end
 
+    assign count_enable = !active || accept;
+
     // accepted_count stops at 255, which still covers every COARSE
     always_ff @(posedge clk) begin
-        if (!active) begin
-            write_pointer  <= 8'd0;
-            accepted_count <= 8'd0;
-        end else if (accept) begin
-            write_pointer <= write_pointer + 8'd1;
-            if (accepted_count != 8'd255) begin
-                accepted_count <= accepted_count + 8'd1;
+        if (count_enable) begin
+            if (!active) begin
+                write_pointer  <= 8'd0;
+                accepted_count <= 8'd0;
+            end else begin
+                write_pointer <= write_pointer + 8'd1;
+                if (accepted_count != 8'd255) begin
+                    accepted_count <= accepted_count + 8'd1;
+                end
             end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        read_address <= write_pointer - coarse_delay_q;
     end
 
     // ========================================================================
@@ -144,6 +147,9 @@ module reference_path (
     // Slot cycle 0 writes the sample, cycle 1 reads the delayed one. With
     // COARSE = 0 the read returns the word written one edge before.
     logic [3:1]  read_stage;
+    logic [7:0]  read_address;
+    logic        address_enable;
+    logic        read_enable;
     logic        sram_enable;
     logic        sram_write;
     logic [7:0]  sram_address;
@@ -156,6 +162,16 @@ module reference_path (
             read_stage <= 3'd0;
         end else begin
             read_stage <= {read_stage[2:1], accept};
+        end
+    end
+
+    // The write pointer moves on accept and COARSE only while the path is
+    // stopped, so the difference is taken in the cycle after either.
+    assign address_enable = !active || read_stage[1];
+
+    always_ff @(posedge clk) begin
+        if (address_enable) begin
+            read_address <= write_pointer - coarse_delay_q;
         end
     end
 
@@ -182,9 +198,14 @@ module reference_path (
         .read_data    (sram_read_data)
     );
 
-    // Macro output goes straight into a register
+    // Macro output goes straight into a register. The macro holds its read
+    // data between reads, so the register loads in the cycle after each.
+    assign read_enable = !active || read_stage[2];
+
     always_ff @(posedge clk) begin
-        read_data_q <= sram_read_data;
+        if (read_enable) begin
+            read_data_q <= sram_read_data;
+        end
     end
 
     // ========================================================================
@@ -195,18 +216,24 @@ module reference_path (
     logic [31:0] window_b;
     logic [31:0] window_c;
     logic [31:0] window_d;
+    logic        window_enable;
+
+    // The enable is open while stopped so that the clear reaches the window
+    assign window_enable = !active || read_stage[3];
 
     always_ff @(posedge clk) begin
-        if (!active) begin
-            window_a <= 32'd0;
-            window_b <= 32'd0;
-            window_c <= 32'd0;
-            window_d <= 32'd0;
-        end else if (read_stage[3]) begin
-            window_a <= read_data_q;
-            window_b <= window_a;
-            window_c <= window_b;
-            window_d <= window_c;
+        if (window_enable) begin
+            if (!active) begin
+                window_a <= 32'd0;
+                window_b <= 32'd0;
+                window_c <= 32'd0;
+                window_d <= 32'd0;
+            end else begin
+                window_a <= read_data_q;
+                window_b <= window_a;
+                window_c <= window_b;
+                window_d <= window_c;
+            end
         end
     end
 
@@ -216,34 +243,44 @@ module reference_path (
 
     logic [15:0] sample_i;
     logic [15:0] sample_q;
+    logic [9:1]  emit_stage;
+    logic [4:0]  farrow_enable;
+
+    // Each interpolator stage loads in the cycle after the stage before it,
+    // and throughout a stop. The window holds zeros until the first emitted
+    // sample, because earlier reads return cleared words, so the stages need
+    // to follow emitted samples only.
+    assign farrow_enable = {5{!active}} | emit_stage[8:4];
 
     farrow_lane u_farrow_i (
-        .clk        (clk),
-        .fine_delay (fine_delay_q),
-        .node_a     (window_a[31:16]),
-        .node_b     (window_b[31:16]),
-        .node_c     (window_c[31:16]),
-        .node_d     (window_d[31:16]),
-        .sample     (sample_i)
+        .clk          (clk),
+        .stage_enable (farrow_enable),
+        .fine_delay   (fine_delay_q),
+        .node_a       (window_a[31:16]),
+        .node_b       (window_b[31:16]),
+        .node_c       (window_c[31:16]),
+        .node_d       (window_d[31:16]),
+        .sample       (sample_i)
     );
 
     farrow_lane u_farrow_q (
-        .clk        (clk),
-        .fine_delay (fine_delay_q),
-        .node_a     (window_a[15:0]),
-        .node_b     (window_b[15:0]),
-        .node_c     (window_c[15:0]),
-        .node_d     (window_d[15:0]),
-        .sample     (sample_q)
+        .clk          (clk),
+        .stage_enable (farrow_enable),
+        .fine_delay   (fine_delay_q),
+        .node_a       (window_a[15:0]),
+        .node_b       (window_b[15:0]),
+        .node_c       (window_c[15:0]),
+        .node_d       (window_d[15:0]),
+        .sample       (sample_q)
     );
 
     // ========================================================================
     // Output register
     // ========================================================================
 
-    // Valid runs beside the data, from slot cycle 1 to the output in cycle 10
-    logic [9:1] emit_stage;
+    logic output_enable;
 
+    // Valid runs beside the data, from slot cycle 1 to the output in cycle 10
     always_ff @(posedge clk) begin
         if (!active) begin
             emit_stage <= 9'd0;
@@ -260,11 +297,18 @@ module reference_path (
         end
     end
 
+    // The data returns to 0 in the cycle after a sample. A sample loaded as
+    // the reset arrives leaves ref_valid low, and the stop that follows
+    // clears it.
+    assign output_enable = !active || emit_stage[9] || ref_valid;
+
     always_ff @(posedge clk) begin
-        if (active && emit_stage[9]) begin
-            ref_data <= {sample_i, sample_q};
-        end else begin
-            ref_data <= 32'd0;
+        if (output_enable) begin
+            if (active && emit_stage[9]) begin
+                ref_data <= {sample_i, sample_q};
+            end else begin
+                ref_data <= 32'd0;
+            end
         end
     end
 
