@@ -8,6 +8,8 @@ module pipelined_multiplier #(
     parameter int LOW_WIDTH = 9
 ) (
     input  logic                               clk,
+    input  logic                               partial_enable,
+    input  logic                               product_enable,
     input  logic signed [A_WIDTH-1:0]          multiplicand,
     input  logic signed [B_WIDTH-1:0]          multiplier,
     output logic signed [A_WIDTH+B_WIDTH-1:0]  product
@@ -20,13 +22,17 @@ module pipelined_multiplier #(
 
     // Partial products
     always_ff @(posedge clk) begin
-        partial_low  <= multiplicand * $signed({1'b0, multiplier[LOW_WIDTH-1:0]});
-        partial_high <= multiplicand * $signed(multiplier[B_WIDTH-1:LOW_WIDTH]);
+        if (partial_enable) begin
+            partial_low  <= multiplicand * $signed({1'b0, multiplier[LOW_WIDTH-1:0]});
+            partial_high <= multiplicand * $signed(multiplier[B_WIDTH-1:LOW_WIDTH]);
+        end
     end
 
     // Recombination
     always_ff @(posedge clk) begin
-        product <= $signed({partial_high, {LOW_WIDTH{1'b0}}}) + (A_WIDTH+B_WIDTH)'(partial_low);
+        if (product_enable) begin
+            product <= $signed({partial_high, {LOW_WIDTH{1'b0}}}) + (A_WIDTH+B_WIDTH)'(partial_low);
+        end
     end
 
 endmodule

@@ -17,23 +17,38 @@ module slice_decimator (
     // Delay line
     // ------------------------------------------------------------------------
 
-    // Word 0 of the line is the mixer's output register.
+    // Word 0 of the line is the mixer's output register, which loads and
+    // clears with the same enable.
     logic signed [16:0] line_i [16];
     logic signed [16:0] line_q [16];
+    logic               line_enable;
 
-    assign line_i[0] = mixed_i;
-    assign line_q[0] = mixed_q;
+    assign line_i[0]   = mixed_i;
+    assign line_q[0]   = mixed_q;
+    assign line_enable = clear || mixed_load;
 
     always_ff @(posedge clk) begin
-        for (int i = 1; i < 16; i++) begin
-            if (clear) begin
-                line_i[i] <= '0;
-                line_q[i] <= '0;
-            end else if (mixed_load) begin
-                line_i[i] <= line_i[i-1];
-                line_q[i] <= line_q[i-1];
+        if (line_enable) begin
+            for (int i = 1; i < 16; i++) begin
+                if (clear) begin
+                    line_i[i] <= '0;
+                    line_q[i] <= '0;
+                end else begin
+                    line_i[i] <= line_i[i-1];
+                    line_q[i] <= line_q[i-1];
+                end
             end
         end
+    end
+
+    // The pre-adds follow the line by one cycle and the groups by two, so
+    // each loads only in its own cycle after the line has moved.
+    logic fold_update;
+    logic group_update;
+
+    always_ff @(posedge clk) begin
+        fold_update  <= line_enable;
+        group_update <= fold_update;
     end
 
     // ------------------------------------------------------------------------
@@ -44,9 +59,11 @@ module slice_decimator (
     logic signed [17:0] folded_q [8];
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 8; i++) begin
-            folded_i[i] <= 18'(line_i[i]) + 18'(line_i[15-i]);
-            folded_q[i] <= 18'(line_q[i]) + 18'(line_q[15-i]);
+        if (fold_update) begin
+            for (int i = 0; i < 8; i++) begin
+                folded_i[i] <= 18'(line_i[i]) + 18'(line_i[15-i]);
+                folded_q[i] <= 18'(line_q[i]) + 18'(line_q[15-i]);
+            end
         end
     end
 
@@ -92,14 +109,16 @@ module slice_decimator (
     logic signed [26:0] group_q [4];
 
     always_ff @(posedge clk) begin
-        group_i[0] <= group_low(folded_i[0], folded_i[1], folded_i[2]);
-        group_i[1] <= group_middle(folded_i[3], folded_i[4]);
-        group_i[2] <= group_outer(folded_i[5], folded_i[7]);
-        group_i[3] <= group_centre(folded_i[6]);
-        group_q[0] <= group_low(folded_q[0], folded_q[1], folded_q[2]);
-        group_q[1] <= group_middle(folded_q[3], folded_q[4]);
-        group_q[2] <= group_outer(folded_q[5], folded_q[7]);
-        group_q[3] <= group_centre(folded_q[6]);
+        if (group_update) begin
+            group_i[0] <= group_low(folded_i[0], folded_i[1], folded_i[2]);
+            group_i[1] <= group_middle(folded_i[3], folded_i[4]);
+            group_i[2] <= group_outer(folded_i[5], folded_i[7]);
+            group_i[3] <= group_centre(folded_i[6]);
+            group_q[0] <= group_low(folded_q[0], folded_q[1], folded_q[2]);
+            group_q[1] <= group_middle(folded_q[3], folded_q[4]);
+            group_q[2] <= group_outer(folded_q[5], folded_q[7]);
+            group_q[3] <= group_centre(folded_q[6]);
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -133,8 +133,15 @@ module slice_filter (
             tap_i <= tap_read_data[63:46];
             tap_q <= tap_read_data[31:14];
         end
-        sample_i <= history_read_data[49:32];
-        sample_q <= history_read_data[17:0];
+    end
+
+    // The samples load only in a pass, so the power unit's read of the
+    // history between passes does not reach the multipliers.
+    always_ff @(posedge clk) begin
+        if (capture_valid) begin
+            sample_i <= history_read_data[49:32];
+            sample_q <= history_read_data[17:0];
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -156,6 +163,7 @@ module slice_filter (
 
     three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_ii (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (tap_i),
         .multiplier   (sample_i),
         .product      (product_ii)
@@ -163,6 +171,7 @@ module slice_filter (
 
     three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_qq (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (tap_q),
         .multiplier   (sample_q),
         .product      (product_qq)
@@ -170,6 +179,7 @@ module slice_filter (
 
     three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_iq (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (tap_i),
         .multiplier   (sample_q),
         .product      (product_iq)
@@ -177,6 +187,7 @@ module slice_filter (
 
     three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_multiplier_qi (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (tap_q),
         .multiplier   (sample_i),
         .product      (product_qi)

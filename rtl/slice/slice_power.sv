@@ -55,6 +55,7 @@ module slice_power (
     logic signed [17:0] oldest_q;
     logic signed [17:0] operand;
     logic signed [35:0] square;
+    logic               square_enable;
 
     always_ff @(posedge clk) begin
         if (oldest_load) begin
@@ -75,8 +76,13 @@ module slice_power (
         end
     end
 
+    // The four operands enter in steps 0 to 3 and their squares leave in
+    // steps 3 to 6, so the multiplier moves only in steps 0 to 5.
+    assign square_enable = step[0] || step[1] || step[2] || step[3] || step[4] || step[5];
+
     three_stage_multiplier #(.A_WIDTH(18), .B_WIDTH(18)) u_square (
         .clk          (clk),
+        .enable       (square_enable),
         .multiplicand (operand),
         .multiplier   (operand),
         .product      (square)
@@ -89,14 +95,19 @@ module slice_power (
     // The two squares are added before the two leaving squares are taken
     // off, so the sum never goes below zero.
     logic [41:0] power;
+    logic        power_enable;
+
+    assign power_enable = clear || step[3] || step[4] || step[5] || step[6];
 
     always_ff @(posedge clk) begin
-        if (clear) begin
-            power <= '0;
-        end else if (step[3] || step[4]) begin
-            power <= power + 42'(unsigned'(square));
-        end else if (step[5] || step[6]) begin
-            power <= power - 42'(unsigned'(square));
+        if (power_enable) begin
+            if (clear) begin
+                power <= '0;
+            end else if (step[3] || step[4]) begin
+                power <= power + 42'(unsigned'(square));
+            end else begin
+                power <= power - 42'(unsigned'(square));
+            end
         end
     end
 
@@ -147,16 +158,23 @@ module slice_power (
     logic [15:0] divisor;
     logic [15:0] remainder;
     logic [16:0] trial;
+    logic        division_enable;
 
-    assign trial = {remainder, 1'b0};
+    assign trial           = {remainder, 1'b0};
+    assign division_enable = step[9] || dividing;
 
     always_ff @(posedge clk) begin
         if (step[9]) begin
-            divisor   <= normalized[41:26];
-            remainder <= 16'h4000;
-            quotient  <= '0;
-        end else if (dividing) begin
-            if (trial >= 17'(divisor)) begin
+            divisor <= normalized[41:26];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (division_enable) begin
+            if (step[9]) begin
+                remainder <= 16'h4000;
+                quotient  <= '0;
+            end else if (trial >= 17'(divisor)) begin
                 remainder <= 16'(trial - 17'(divisor));
                 quotient  <= {quotient[15:0], 1'b1};
             end else begin

@@ -85,16 +85,22 @@ module slice_step (
     logic [32:0] quotient_shift;
     logic [32:0] scale;
 
+    logic scale_enable;
+
+    assign scale_enable = start || scaling;
+
     always_ff @(posedge clk) begin
-        if (start) begin
-            mu_shift       <= mu;
-            quotient_shift <= 33'(quotient);
-            scale          <= '0;
-        end else if (scaling) begin
-            mu_shift       <= mu_shift >> 1;
-            quotient_shift <= quotient_shift << 1;
-            if (mu_shift[0]) begin
-                scale <= scale + quotient_shift;
+        if (scale_enable) begin
+            if (start) begin
+                mu_shift       <= mu;
+                quotient_shift <= 33'(quotient);
+                scale          <= '0;
+            end else begin
+                mu_shift       <= mu_shift >> 1;
+                quotient_shift <= quotient_shift << 1;
+                if (mu_shift[0]) begin
+                    scale <= scale + quotient_shift;
+                end
             end
         end
     end
@@ -110,23 +116,28 @@ module slice_step (
     logic [15:0]        error_shift_q;
     logic signed [48:0] product_i;
     logic signed [48:0] product_q;
+    logic               weight_enable;
+
+    assign weight_enable = loading || weighting;
 
     always_ff @(posedge clk) begin
-        if (loading) begin
-            scale_shift   <= 49'(scale);
-            error_shift_i <= error_i;
-            error_shift_q <= error_q;
-            product_i     <= '0;
-            product_q     <= '0;
-        end else if (weighting) begin
-            scale_shift   <= scale_shift <<< 1;
-            error_shift_i <= error_shift_i >> 1;
-            error_shift_q <= error_shift_q >> 1;
-            if (error_shift_i[0]) begin
-                product_i <= last_bit ? product_i - scale_shift : product_i + scale_shift;
-            end
-            if (error_shift_q[0]) begin
-                product_q <= last_bit ? product_q - scale_shift : product_q + scale_shift;
+        if (weight_enable) begin
+            if (loading) begin
+                scale_shift   <= 49'(scale);
+                error_shift_i <= error_i;
+                error_shift_q <= error_q;
+                product_i     <= '0;
+                product_q     <= '0;
+            end else begin
+                scale_shift   <= scale_shift <<< 1;
+                error_shift_i <= error_shift_i >> 1;
+                error_shift_q <= error_shift_q >> 1;
+                if (error_shift_i[0]) begin
+                    product_i <= last_bit ? product_i - scale_shift : product_i + scale_shift;
+                end
+                if (error_shift_q[0]) begin
+                    product_q <= last_bit ? product_q - scale_shift : product_q + scale_shift;
+                end
             end
         end
     end

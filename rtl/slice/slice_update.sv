@@ -97,8 +97,10 @@ module slice_update (
             gain_i <= step_i[frame_window];
             gain_q <= step_q[frame_window];
         end
-        delayed_i <= delayed_read_data[49:32];
-        delayed_q <= delayed_read_data[17:0];
+        if (fetch_valid) begin
+            delayed_i <= delayed_read_data[49:32];
+            delayed_q <= delayed_read_data[17:0];
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -112,6 +114,7 @@ module slice_update (
 
     three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_ii (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (gain_i),
         .multiplier   (delayed_i),
         .product      (product_ii)
@@ -119,6 +122,7 @@ module slice_update (
 
     three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_qq (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (gain_q),
         .multiplier   (delayed_q),
         .product      (product_qq)
@@ -126,6 +130,7 @@ module slice_update (
 
     three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_qi (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (gain_q),
         .multiplier   (delayed_i),
         .product      (product_qi)
@@ -133,6 +138,7 @@ module slice_update (
 
     three_stage_multiplier #(.A_WIDTH(24), .B_WIDTH(18)) u_multiplier_iq (
         .clk          (clk),
+        .enable       (1'b1),
         .multiplicand (gain_i),
         .multiplier   (delayed_q),
         .product      (product_iq)

@@ -7,6 +7,7 @@ module three_stage_multiplier #(
     parameter int B_WIDTH = 18
 ) (
     input  logic                              clk,
+    input  logic                              enable,
     input  logic signed [A_WIDTH-1:0]         multiplicand,
     input  logic signed [B_WIDTH-1:0]         multiplier,
     output logic signed [A_WIDTH+B_WIDTH-1:0] product
@@ -24,9 +25,11 @@ module three_stage_multiplier #(
 
     // Partial products
     always_ff @(posedge clk) begin
-        partial_low    <= multiplicand * $signed({1'b0, multiplier[LOW_WIDTH-1:0]});
-        partial_middle <= multiplicand * $signed({1'b0, multiplier[SPLIT-1:LOW_WIDTH]});
-        partial_high   <= multiplicand * $signed(multiplier[B_WIDTH-1:SPLIT]);
+        if (enable) begin
+            partial_low    <= multiplicand * $signed({1'b0, multiplier[LOW_WIDTH-1:0]});
+            partial_middle <= multiplicand * $signed({1'b0, multiplier[SPLIT-1:LOW_WIDTH]});
+            partial_high   <= multiplicand * $signed(multiplier[B_WIDTH-1:SPLIT]);
+        end
     end
 
     // Lower two chunks, the low bits passing straight through
@@ -34,17 +37,21 @@ module three_stage_multiplier #(
     logic signed [A_WIDTH+HIGH_WIDTH-1:0] upper;
 
     always_ff @(posedge clk) begin
-        lower[LOW_WIDTH-1:0]           <= partial_low[LOW_WIDTH-1:0];
-        lower[A_WIDTH+SPLIT:LOW_WIDTH] <= (A_WIDTH+MIDDLE_WIDTH+1)'(partial_middle)
-                                        + (A_WIDTH+MIDDLE_WIDTH+1)'($signed(partial_low[A_WIDTH+LOW_WIDTH:LOW_WIDTH]));
-        upper                          <= partial_high;
+        if (enable) begin
+            lower[LOW_WIDTH-1:0]           <= partial_low[LOW_WIDTH-1:0];
+            lower[A_WIDTH+SPLIT:LOW_WIDTH] <= (A_WIDTH+MIDDLE_WIDTH+1)'(partial_middle)
+                                            + (A_WIDTH+MIDDLE_WIDTH+1)'($signed(partial_low[A_WIDTH+LOW_WIDTH:LOW_WIDTH]));
+            upper                          <= partial_high;
+        end
     end
 
     // Upper chunk
     always_ff @(posedge clk) begin
-        product[SPLIT-1:0]               <= lower[SPLIT-1:0];
-        product[A_WIDTH+B_WIDTH-1:SPLIT] <= (A_WIDTH+HIGH_WIDTH)'(upper)
-                                          + (A_WIDTH+HIGH_WIDTH)'($signed(lower[A_WIDTH+SPLIT:SPLIT]));
+        if (enable) begin
+            product[SPLIT-1:0]               <= lower[SPLIT-1:0];
+            product[A_WIDTH+B_WIDTH-1:SPLIT] <= (A_WIDTH+HIGH_WIDTH)'(upper)
+                                              + (A_WIDTH+HIGH_WIDTH)'($signed(lower[A_WIDTH+SPLIT:SPLIT]));
+        end
     end
 
 endmodule
