@@ -318,6 +318,13 @@ ir-top:
 POWER_REPORTS := $(BUILD_ROOT)/power
 POWER_LEVELS  := canceller_slice=dut.u_slice0 reference_path=dut.u_reference duskwing=dut
 
+# Clock gates and gated flops per unit, in the synthesized partitions
+.PHONY: clock-gate-table
+clock-gate-table: $(BUILD_ROOT)/canceller_slice/1_synth.v $(BUILD_ROOT)/reference_path/1_synth.v
+	@mkdir -p $(POWER_REPORTS)
+	$(PYTHON_EXE) scripts/clock_gate_table.py $^ > $(POWER_REPORTS)/clock_gates.txt
+	@cat $(POWER_REPORTS)/clock_gates.txt
+
 .PHONY: power-analysis
 power-analysis:
 	$(PYTHON_EXE) scripts/register_activity.py --out $(POWER_REPORTS)/activity --source-root . \
