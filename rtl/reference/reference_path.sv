@@ -278,8 +278,6 @@ module reference_path (
     // Output register
     // ========================================================================
 
-    logic output_enable;
-
     // Valid runs beside the data, from slot cycle 1 to the output in cycle 10
     always_ff @(posedge clk) begin
         if (!active) begin
@@ -297,18 +295,14 @@ module reference_path (
         end
     end
 
-    // The data returns to 0 in the cycle after a sample. A sample loaded as
-    // the reset arrives leaves ref_valid low, and the stop that follows
-    // clears it.
-    assign output_enable = !active || emit_stage[9] || ref_valid;
-
+    // The output data stays on the ungated tree with the other port
+    // registers. Behind a gate its later clock moves the port registers'
+    // mean arrival, from which the port budgets count.
     always_ff @(posedge clk) begin
-        if (output_enable) begin
-            if (active && emit_stage[9]) begin
-                ref_data <= {sample_i, sample_q};
-            end else begin
-                ref_data <= 32'd0;
-            end
+        if (active && emit_stage[9]) begin
+            ref_data <= {sample_i, sample_q};
+        end else begin
+            ref_data <= 32'd0;
         end
     end
 
