@@ -371,6 +371,27 @@ measure-clocks:
 	  exit $$status
 
 # =============================================================================
+# Project checks: partition RTL against a release
+# =============================================================================
+
+# Each partition's RTL beside that of the release commit in one Verilator
+# bench, every output port compared in every cycle. The script takes its
+# other settings from RTL_COMPARE_* variables, RTL_COMPARE_NEW_ROOT for
+# another tree among them.
+RTL_COMPARE_BASE       ?= b96aee5
+RTL_COMPARE_OUT        ?= $(BUILD_ROOT)/rtl_compare
+RTL_COMPARE_CASES_OUT  ?= $(BUILD_ROOT)/rtl_compare_cases
+
+.PHONY: rtl-compare rtl-compare-cases
+
+rtl-compare:
+	@RTL_COMPARE_BASE=$(RTL_COMPARE_BASE) RTL_COMPARE_OUT=$(RTL_COMPARE_OUT) scripts/rtl_compare.sh
+
+# Every patch in tests/cases/rtl_compare must make rtl-compare fail
+rtl-compare-cases:
+	@RTL_COMPARE_BASE=$(RTL_COMPARE_BASE) RTL_COMPARE_CASES_OUT=$(RTL_COMPARE_CASES_OUT) scripts/rtl_compare_cases.sh
+
+# =============================================================================
 # Project checks: simulation
 # =============================================================================
 
