@@ -16,7 +16,15 @@ jobs=${RTL_COMPARE_JOBS:-4}
 out=${RTL_COMPARE_OUT:-build/rtl_compare}
 prefix=release12_
 
+for number in $seeds $cycles $jobs; do
+    case $number in
+        ''|*[!0-9]*|0) echo "rtl-compare: ERROR, seeds, cycles and jobs must be positive integers"; exit 1 ;;
+    esac
+done
 [ "$jobs" -le 4 ] || jobs=4
+
+# A run that takes a hundred times its usual pace has hung
+limit=$((60 + cycles / 10000))
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 case_dir=$(pwd)/tests/cases/rtl_compare
@@ -109,13 +117,13 @@ for partition in $partitions; do
     run_one() {
         local run=$1 seed=$2 profile=$3 reset=$4
         local begin=$(date +%s%N)
-        "$build/obj/compare" +seed=$seed +profile=$profile +cycles=$cycles \
+        timeout "$limit" "$build/obj/compare" +seed=$seed +profile=$profile +cycles=$cycles \
             +verilator+seed+$seed +verilator+rand+reset+$reset > "$build/runs/$run.log" 2>&1
         echo $? > "$build/runs/$run.status"
         echo $(( ($(date +%s%N) - begin) / 1000000 )) > "$build/runs/$run.ms"
     }
     export -f run_one
-    export build cycles
+    export build cycles limit
 
     start=$(date +%s)
     for seed in $seeds; do
@@ -192,7 +200,7 @@ for partition in $partitions; do
     elif [ ${#failed_runs[@]} -gt 0 ]; then
         first=${failed_runs[0]}
         line=$(grep -m 1 "^MISMATCH" "$build/runs/$first.log" | sed 's/^MISMATCH //')
-        echo "rtl-compare: $partition: FAIL, MISMATCH in ${#failed_runs[@]} of $runs runs, first in seed ${first%%_*} ${first#*_}: $line ($(cat "$build/runs/$first.verdict"))"
+        echo "rtl-compare: $partition: FAIL, MISMATCH in ${#failed_runs[@]} of $runs runs ($compared cycles compared), first in seed ${first%%_*} ${first#*_}: $line ($(cat "$build/runs/$first.verdict"))"
         for run in "${failed_runs[@]}"; do
             echo "    $run: $(grep -m 1 "^MISMATCH" "$build/runs/$run.log" | sed 's/^MISMATCH //'), $(cat "$build/runs/$run.verdict")"
             grep -m 1 "^CONTEXT" "$build/runs/$run.log" | sed "s/^CONTEXT /      /"
@@ -200,7 +208,7 @@ for partition in $partitions; do
         echo "    $timing"
         status=1
     else
-        echo "rtl-compare: $partition: PASS, $compared cycles compared in $runs runs (seeds $seeds; $profiles configuration), ${valid_port[$partition]} high in $valids, $timing"
+        echo "rtl-compare: $partition: PASS, $compared cycles compared in $runs runs (seeds $seeds; $(echo $profiles | sed 's/ / and /g') configuration), ${valid_port[$partition]} high in $valids, $timing"
     fi
 done
 
