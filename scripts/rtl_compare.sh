@@ -97,7 +97,7 @@ for partition in $partitions; do
     start=$(date +%s)
     verilator --binary --timing -j "$jobs" --top-module "${partition}_compare_tb" \
         --Mdir "$build/obj" -o compare --timescale 1ns/1ps \
-        --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+        --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Wwarn-WIDTH \
         -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
         +incdir+"$case_dir" "$case_dir/${partition}_compare_tb.sv" \
         "$build"/release/*.sv $current_files $macros "$cell" \
@@ -108,6 +108,15 @@ for partition in $partitions; do
         continue
     fi
     build_seconds=$(( $(date +%s) - start ))
+
+    # Both copies must fit the bench's ports exactly, so that a pin added or
+    # resized in either one fails here instead of being tied off or cut
+    port_warnings=$(grep "^%Warning-[A-Z]*: $case_dir/${partition}_compare_tb.sv" "$build/build.log")
+    if [ -n "$port_warnings" ]; then
+        echo "$port_warnings" | head -n 5 | sed "s/^/    /"
+        error "$partition" "the ports differ from the bench's, see $build/build.log"
+        continue
+    fi
 
     # --------------------------------------------------------------------------
     # Runs
