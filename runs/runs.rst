@@ -160,4 +160,6 @@ stacks and deck). The grid study on P30's routed top chose the band
 (record: Top grid, mid-height band). The mutants that survive the bench
 are studied in the record "Surviving mutants", and release 1.2's power is
 broken down by class, unit and register in the record "P45 power analysis:
-release 1.2", which sets release 1.3's targets.
+release 1.2", which sets release 1.3's targets. The partitions' RTL is
+compared with release 1.2's, port by port, in the record "Partition RTL
+against release 1.2".
