@@ -327,14 +327,29 @@ module canceller_slice (
 
     logic signed [15:0] error_i;
     logic signed [15:0] error_q;
+    logic               cancel_enable;
+
+    // The data register holds zero whenever the valid is low, so it needs a
+    // clock only in reset, with a residual and in the cycle after it. A
+    // disable clears nothing else, since the data is zero unless the valid
+    // is high.
+    assign cancel_enable = !reset_n || residual_ready || cancel_valid;
 
     always_ff @(posedge clk) begin
         if (!reset_n || !running) begin
             cancel_valid <= 1'b0;
-            cancel_data  <= '0;
         end else begin
             cancel_valid <= residual_ready;
-            cancel_data  <= residual_ready ? residual : '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (cancel_enable) begin
+            if (!reset_n || !running) begin
+                cancel_data <= '0;
+            end else begin
+                cancel_data <= residual_ready ? residual : '0;
+            end
         end
     end
 
