@@ -61,6 +61,23 @@ The first of these cycles is the partition's transmit input register, which
 the pins feed through buffers only, and the other 10 run from that register
 to the output register.
 
+2.1 Clock gates
+-------------------------------------------------------------------------------
+
+Since release 1.3, the registers that load once per slot take their clock
+through a gate whose enable is the slot's read or emit strobe, so that they
+are clocked only in the cycles in which they load, and in every cycle while
+the partition is stopped or clearing. The gates are inserted by synthesis
+from the RTL's enables, which have priority over the clears. 672 of the 772
+flops sit behind 11 gates. The port registers (transmit input, configuration,
+reference output), the slot and emit strobes and the unit's state stay on the
+free clock. COARSE, FINE and the enable are static while the partition is
+enabled, as the register file keeps them (Duskwing interface, section 4.1).
+A change of COARSE or FINE while enabled would reach the output later than
+in release 1.2, because the read address and the interpolator's copies of
+FINE load only in the cycles that follow a sample.
+
+
 3 Canceller slice
 ===============================================================================
 
@@ -137,6 +154,21 @@ clears P, the NCO phase and the decimator, and it accepts no sample until
 then. The reference partition likewise writes zeros into all 256 words of its
 SRAM. These times follow the reset and are given as initialization times,
 apart from the minimum reset lengths, in the Duskwing interface, section 6.3.
+
+3.6 Clock gates
+-------------------------------------------------------------------------------
+
+Since release 1.3, the mixer, the decimator, the power and step units and the
+cancelled output register take their clock through gates whose enables are
+the units' valid and step signals or registered copies of them, one cycle
+later for each pipeline stage. The enables have priority over the clears, so
+that the clear, the core reset and a disable open every gate they need. 2,607
+of the slice's 4,572 flops sit behind 34 gates (16 gates and 646 flops in
+release 1.2). The filter's and update's multiply-accumulate, the tap
+accumulate with its bypass, the boundary input registers, the configuration
+copies and the macros' clocks stay on the free clock. ``make
+clock-gate-table`` counts the gates and their flops per unit after
+synthesis.
 
 4 Top
 ===============================================================================

@@ -14,7 +14,7 @@ This is a study on the RTL and not a run of the flow.
 ===============================================================================
 
 The release copy is read from git (the partition's folder and rtl/common),
-and every module that it declares is renamed with the prefix release12_.
+and every module that it declares is renamed with the prefix ``release12_``.
 Both copies use the macro models of rtl/macro_models and the kit clock gate
 model of the four-state check, so that a clock_gate instance simulates as
 the cell does. A pin added to or resized in either copy fails the build.
@@ -65,8 +65,10 @@ reported as a function change, any other as a difference of power-up values.
 3 Results
 ===============================================================================
 
-A run of ``make rtl-compare`` is eight seeds of 2,000,000 cycles in each
-profile. Its results on the tree, whose partition RTL is release 1.2's, and
+A run of ``make rtl-compare`` is eight seeds of 2,000,000 cycles in the
+protected profile, and RTL_COMPARE_PROFILES="free protected" runs both.
+Its results in both profiles on a tree whose partition RTL is release
+1.2's, and
 those of ``make rtl-compare-cases`` are given in the following table. Each
 bench builds in about 6 s, and both partitions run in about 35 s on four
 cores.
@@ -105,6 +107,24 @@ valids in consecutive cycles and a tap overflow test of the wrong width. The
 seventh replaces a zero denominator by 2 instead of 1 and is not seen,
 because a zero window power means that every sample of the window is 0, so
 every increment is 0 whatever the step.
+
+3.1 Release 1.3 RTL
+-------------------------------------------------------------------------------
+
+On the RTL of release 1.3, with the reference partition's and the slice's
+clock enables, the protected profile passes on both partitions (15,999,819
+and 15,999,827 cycles), and so does the free profile on the slice
+(31,999,654 cycles in both profiles). The reference partition fails the
+free profile in 8 of 8 runs, first in seed 1 at cycle 2733, where ref_data
+is 0xfffe0005 against release 1.2's 0xffe6fff9, 11 cycles after COARSE and
+FINE changed with the partition enabled. Its read address and the
+interpolator's copies of FINE now load only in the cycles that follow a
+sample, so a change of either while the partition runs reaches ref_data
+later than in release 1.2. The partition's configuration inputs are
+specified static while its enable is set (Duskwing specification, section
+2), as the register file keeps them (Duskwing interface, section 4.1), so
+the check runs the protected profile and the free profile's miss stands as
+that input rule.
 
 4 Limits
 ===============================================================================
