@@ -45,6 +45,10 @@ signoff_step reference_path_function  signoff/reference_path.toml  --only lock,d
 signoff_step canceller_slice_function signoff/canceller_slice.toml --only lock,design,bench
 step model_selftest python3 model/selftest.py
 
+# The partitions' ports against release 1.2, and the cases that it must catch
+step rtl_compare       make rtl-compare
+step rtl_compare_cases make rtl-compare-cases
+
 # The top after ECO 1, from its patches applied to a copy of the sources
 step eco1_source make eco1-source
 step eco1_model_selftest python3 build/duskwing_eco1/src/model/selftest.py
