@@ -153,7 +153,21 @@ arithmetic and other logic (8.4 mW) and repair buffers (1.8 mW), where the
 slice's worst setup slack at SS was +2.0 ps in P45; it is left out of the
 targets.
 
-5 Not covered
+5 Downsizing trial
+===============================================================================
+
+Downsizing on paths with slack was tried once on P45's routed slice, with
+the sign-off run's SS, TT and FF parasitics, its workload activity and the
+flow's cell choice: ``repair_timing -recover_power 100 -setup_margin 3``
+inside an incremental global route session (without that session the
+command stopped with a segmentation fault in the global router's dirty net
+callback). It changed 1,268 cells, 1,083 of them SLVT to LVT swaps and 185
+smaller sizes, and the power of the slice's cells and macros fell from
+47.0 to 46.9 mW at TT, 0.1 mW or 0.2%, about 0.4 mW for the block. The
+trial was not routed. A routed repair of that many cells in each slice is
+not worth 0.4 mW, so downsizing was left out of the flow and of the targets.
+
+6 Not covered
 ===============================================================================
 
 The activity comes from a simulation without cell delays, so glitch power
