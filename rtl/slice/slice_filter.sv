@@ -133,15 +133,8 @@ module slice_filter (
             tap_i <= tap_read_data[63:46];
             tap_q <= tap_read_data[31:14];
         end
-    end
-
-    // The samples load only in a pass, so the power unit's read of the
-    // history between passes does not reach the multipliers.
-    always_ff @(posedge clk) begin
-        if (capture_valid) begin
-            sample_i <= history_read_data[49:32];
-            sample_q <= history_read_data[17:0];
-        end
+        sample_i <= history_read_data[49:32];
+        sample_q <= history_read_data[17:0];
     end
 
     // ------------------------------------------------------------------------

@@ -97,10 +97,8 @@ module slice_update (
             gain_i <= step_i[frame_window];
             gain_q <= step_q[frame_window];
         end
-        if (fetch_valid) begin
-            delayed_i <= delayed_read_data[49:32];
-            delayed_q <= delayed_read_data[17:0];
-        end
+        delayed_i <= delayed_read_data[49:32];
+        delayed_q <= delayed_read_data[17:0];
     end
 
     // ------------------------------------------------------------------------
