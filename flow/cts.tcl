@@ -36,12 +36,23 @@ foreach inst [$block getInsts] {
 # Clock tree
 # =============================================================================
 
+# The clock gates are the tree builder's only macro sinks here, since the
+# macros' pins are off. Where the gated branches are balanced below, at
+# most two gates share a leaf, within 20 um, so that no long net reaches a
+# gate (run P46: a leaf of the reference partition fed four gates spread
+# over 121 um).
+set balance_gates $::env(GATE_BALANCE)
+set gate_clustering {}
+if {$balance_gates} {
+  set gate_clustering {-macro_clustering_size 2 -macro_clustering_max_diameter 20}
+}
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$gate_clustering
 
 # =============================================================================
 # Macros onto the register tree
@@ -118,6 +129,103 @@ foreach macro [lsort [array names pins_of]] {
   puts "macro clock $macro from $name, fed beside [$best getName], [expr {$best_distance / 1000.0}] um"
 }
 global_connect
+
+# =============================================================================
+# Gated branches
+# =============================================================================
+
+# The tree builder reaches the clock gates through a tree of their own, which
+# it balances only roughly against the registers on the free clock, and the
+# long nets out to the gates got their buffers only later, in the ECO stage
+# (run P46: the reference partition's gated branches then arrived 80 to 110
+# ps after its free port registers). Those nets are buffered here, and each
+# branch, the free registers' and each gate's, that arrives early is padded
+# up to the mean arrival of all registers.
+if {$balance_gates} {
+  repair_clock_nets -max_wire_length 40
+  set_propagated_clock [all_clocks]
+
+  set pad_cell [lindex [get_lib_cells BUFx8_ASAP7_75t_L] 0]
+  set pad_tolerance 12.0
+
+  # The branch of a register is the gate above it, or the free tree
+  proc branch_of {register} {
+    set net [[$register findITerm CLK] getNet]
+    set path {}
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        return [list [$inst getName] {}]
+      }
+      set path [linsert $path 0 [$inst getName]]
+      set net [[$inst findITerm A] getNet]
+    }
+    return [list free $path]
+  }
+
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    array unset arrivals
+    set free_paths {}
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      lassign [branch_of $inst] branch path
+      lappend arrivals($branch) [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      if {$branch eq "free"} {
+        lappend free_paths $path
+      }
+    }
+
+    # The free tree's own root is the last buffer that all free registers share
+    set free_root ""
+    set first [lindex $free_paths 0]
+    for {set level 0} {$level < [llength $first]} {incr level} {
+      set name [lindex $first $level]
+      if {[llength [lsearch -all -exact -index $level $free_paths $name]] != [llength $free_paths]} break
+      set free_root $name
+    }
+
+    # The target is the first round's mean arrival over all registers, which
+    # the port budgets count from, so that a pad that overshoots does not move
+    # it. Branches later than the target are left as they are.
+    set all {}
+    foreach branch [array names arrivals] {
+      set mean($branch) [expr {[tcl::mathop::+ {*}$arrivals($branch)] / [llength $arrivals($branch)]}]
+      lappend all {*}$arrivals($branch)
+    }
+    if {$round == 1} {
+      set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    }
+    set padded 0
+    foreach branch [lsort [array names arrivals]] {
+      set lag [expr {$target - $mean($branch)}]
+      puts [format "gated branches: round %d, %-10s %4d registers, mean %.1f ps, %.1f ps early" \
+        $round $branch [llength $arrivals($branch)] $mean($branch) $lag]
+      if {$lag <= $pad_tolerance} continue
+      if {$branch eq "free"} {
+        if {$free_root eq ""} {
+          error "gated branches: the free registers share no buffer"
+        }
+        set pin [get_pins $free_root/A]
+      } else {
+        set pin [get_pins $branch/CLK]
+      }
+      # A BUFx8 pad adds about 24 ps at SS
+      for {set count [expr {max(1, int(round($lag / 24.0)))}]} {$count > 0} {incr count -1} {
+        insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_name clk_pad_${round}_$padded -net_name clk_pad_${round}_${padded}_net
+        incr padded
+      }
+    }
+    if {!$padded} break
+    detailed_placement
+  }
+  if {$padded} {
+    error "gated branches: still more than $pad_tolerance ps apart after four rounds"
+  }
+}
 
 # =============================================================================
 # Repair with the tree built

@@ -33,3 +33,8 @@ reference_path_PLACE_DENSITY := 0.62
 
 # Threads from the clock tree on; a run repeats exactly only at the same count
 reference_path_ROUTE_THREADS := 4
+
+# The tree's gated branches are padded to the mean arrival of the registers,
+# since six in seven of them are gated and the free port registers came
+# 80 to 110 ps early after the ECO stage's clock net repair (run P46)
+reference_path_GATE_BALANCE := 1
