@@ -62,6 +62,8 @@ P45  reference_path   routed    +14.8      0.0          +3.2  0        0     1,3
 P45  canceller_slice  routed    +2.0       0.0          +1.3  0        0     6,785.1
 P45  duskwing         routed    +29.3      0.0          +1.9  78       0     2,809.7
 P45  duskwing_eco1    routed    +16.2      0.0          +4.8  n/m      0     2,886.2
+P46  reference_path   ECO round -27.0 fl.  -831.7 fl.   -45.0 n/m      n/m   n/m
+P46  canceller_slice  ECO round -29.8 fl.  -432.7 fl.   +2.2  n/m      n/m   n/m
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -150,6 +152,14 @@ stopped after ECO 1's edit step; the second found those stages up to date,
 signed the levels off again, built the rest of the ECO, signed it off as
 duskwing_eco1 with P44's figures and ran the project's checks on the ECO's
 top. Its record is "P45: release 1.2".
+
+P46 built the partitions of release 1.3, with their new clock gates, on
+release 1.2's flow, and was stopped in the ECO rounds, where the setup
+repair of each partition stopped with a fault of the tool (fl.: the flow's
+own figures at the start of the last round). The reference partition's
+gated registers came 80 to 110 ps after its free port registers, and the
+slice's gated delayed samples 90 ps after the multipliers that they feed.
+Its record is "P46: first build of the gated partitions".
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
