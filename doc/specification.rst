@@ -162,11 +162,12 @@ Since release 1.3, the mixer, the decimator, the power and step units and the
 cancelled output register take their clock through gates whose enables are
 the units' valid and step signals or registered copies of them, one cycle
 later for each pipeline stage. The enables have priority over the clears, so
-that the clear, the core reset and a disable open every gate they need. 2,607
-of the slice's 4,572 flops sit behind 34 gates (16 gates and 646 flops in
-release 1.2). The filter's and update's multiply-accumulate, the tap
-accumulate with its bypass, the boundary input registers, the configuration
-copies and the macros' clocks stay on the free clock. ``make
+that the clear, the core reset and a disable open every gate they need. 2,535
+of the slice's 4,572 flops sit behind 32 gates (16 gates and 646 flops in
+release 1.2). The filter's and update's multiply-accumulate with the
+samples that feed it, the tap accumulate with its bypass, the boundary
+input registers, the configuration copies and the macros' clocks stay on
+the free clock. ``make
 clock-gate-table`` counts the gates and their flops per unit after
 synthesis.
 
