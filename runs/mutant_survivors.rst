@@ -102,3 +102,42 @@ ECO 1 patches.
 
 * Both models of the side-by-side harness start from an all-zero state, and
   no four-state or random power-up run was made.
+
+4 Release 1.3 draws
+===============================================================================
+
+The clock enables of release 1.3 change the RTL, so the command draws its
+mutants afresh. Its mutant checks pass on the RTL of commit 51d4dc7 with
+the figures of the following table, run with the lock, design, bench and
+coverage checks on each configuration.
+
+================= ============= ============= ==================================
+Configuration     All           Control       Survivors
+================= ============= ============= ==================================
+reference_path    29 of 30      18 of 20      34, 101, 106
+canceller_slice   27 of 30      14 of 20      18, 27, 29, 91, 99, 101, 103,
+                                              104, 108
+duskwing          28 of 30      16 of 20      6, 18, 93, 104, 105, 109
+duskwing_eco1     28 of 30      17 of 20      6, 18, 94, 104, 106
+================= ============= ============= ==================================
+
+The slice's control draw is caught exactly at the command's bar of 70%.
+Mutants 18, 29, 91, 101, 103 and 104 of the slice are those of section 1
+or of the same kind. The reasons for those that are new come from reading
+the RTL, and none was simulated side by side.
+
+- Reference partition 34 (a stage enable of the interpolator stuck at 1)
+  loads that stage in every cycle, as release 1.2 did, which changes no
+  port while FINE is static. 101 (the FINE copy's load inverted) differs
+  only while the partition is stopped, when the output is held at 0. 106
+  survived release 1.2's draw as well.
+- Slice 27 and 99 (the cancelled data's or valid's enable ignores a disable
+  in the one cycle in which a residual is ready) are of the kind of
+  mutant 7. 108 (the power unit's oldest sample loaded in every cycle) is
+  read only in the cycle after its own load.
+- Top 6 (the decimator's pre-add enable register stuck at 1) loads the
+  pre-add and the weighted groups in every cycle, as release 1.2 did. Top
+  93 (ECO 1's 94) inverts that register, so the pre-add and the groups
+  take each new value one cycle late. The result register reads the groups
+  later than that in the slice's frame, so no bench run sees it; this was
+  not proved.
