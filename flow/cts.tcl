@@ -225,6 +225,88 @@ if {$balance_gates} {
   if {$padded} {
     error "gated branches: still more than $pad_tolerance ps apart after four rounds"
   }
+
+  # Port registers, which a functional port reaches through buffers alone.
+  # The sign-off holds them within 45 ps of their own mean arrival, and the
+  # free tree reaches the configuration registers at the far edge through
+  # long nets, so the earliest port registers' leaves are padded to within
+  # port_spread of the latest.
+  proc through_buffers {iterm direction} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list [$inst getName]]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return {}
+    }
+    set found {}
+    if {$direction eq "forward"} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found {*}[through_buffers $load forward]
+        }
+      }
+    } else {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend found {*}[through_buffers $driver backward]
+      }
+    }
+    return $found
+  }
+
+  set port_registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[string match scan_* [$bterm getName]] || [$bterm getName] eq "clk" || $net eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          foreach register [through_buffers $iterm forward] {
+            dict set port_registers $register 1
+          }
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        foreach register [through_buffers $driver backward] {
+          dict set port_registers $register 1
+        }
+      }
+    }
+  }
+
+  set port_spread 30.0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set port_arrivals {}
+    foreach name [dict keys $port_registers] {
+      dict set port_arrivals $name [get_property [get_pins $name/CLK] arrival_max_rise]
+    }
+    set port_latest [tcl::mathfunc::max {*}[dict values $port_arrivals]]
+    set early {}
+    dict for {name arrival} $port_arrivals {
+      if {$port_latest - $arrival > $port_spread} {
+        set pin [get_pins $name/CLK]
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts [format "port registers: round %d, %d registers, %.1f to %.1f ps, %d leaves to pad" $round \
+      [dict size $port_arrivals] [tcl::mathfunc::min {*}[dict values $port_arrivals]] $port_latest [dict size $early]]
+    if {![dict size $early]} break
+    set count 0
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell $pad_cell -net [get_nets $net] -load_pins $pins \
+        -buffer_name port_pad_${round}_$count -net_name port_pad_${round}_${count}_net
+      incr count
+    }
+    detailed_placement
+  }
+  if {$round > 3} {
+    error "port registers: still more than $port_spread ps apart after three rounds"
+  }
 }
 
 # =============================================================================
