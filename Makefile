@@ -137,10 +137,11 @@ $(BUILD_ROOT)/%/reports/3_place.func.timing.txt: $(BUILD_ROOT)/%/stamps/report.s
 
 $(BUILD_ROOT)/%/stamps/cts.sha: $(BUILD_ROOT)/%/3_place.odb FORCE
 	$(check_level)
-	$(call stamp,$< flow/cts.tcl $(FLOW_SCRIPTS) constraints/$*.func.sdc,$($*_GATE_BALANCE))
+	$(call stamp,$< flow/cts.tcl $(FLOW_SCRIPTS) constraints/$*.func.sdc,$($*_GATE_BALANCE) $($*_GATE_TARGET))
 
 $(BUILD_ROOT)/%/4_cts.odb: $(BUILD_ROOT)/%/stamps/cts.sha
 	$(call run,4_cts,$(level_environment) THREADS=$($*_ROUTE_THREADS) GATE_BALANCE=$(or $($*_GATE_BALANCE),0) \
+	  GATE_TARGET=$(or $($*_GATE_TARGET),mean) \
 	  openroad -no_splash -no_init -exit flow/cts.tcl)
 
 # =============================================================================

@@ -37,3 +37,9 @@ canceller_slice_PLACE_DENSITY := 0.62
 
 # Threads from the clock tree on; a run repeats exactly only at the same count
 canceller_slice_ROUTE_THREADS := 8
+
+# The tree's gated branches are padded to the latest of them, since the
+# gated registers came about 80 ps after the multipliers on the free clock
+# that they feed after routing (runs P46 and P47, setup -29.8 and -35.7 ps)
+canceller_slice_GATE_BALANCE := 1
+canceller_slice_GATE_TARGET  := latest

@@ -187,15 +187,18 @@ if {$balance_gates} {
       set free_root $name
     }
 
-    # The target is the first round's mean arrival over all registers, which
-    # the port budgets count from, so that a pad that overshoots does not move
-    # it. Branches later than the target are left as they are.
+    # The target is fixed in the first round, so that a pad that overshoots
+    # does not move it: the mean arrival over all registers, which the port
+    # budgets count from, or where the level asks for it, the latest branch.
+    # Branches later than a mean target are left as they are.
     set all {}
     foreach branch [array names arrivals] {
       set mean($branch) [expr {[tcl::mathop::+ {*}$arrivals($branch)] / [llength $arrivals($branch)]}]
       lappend all {*}$arrivals($branch)
     }
-    if {$round == 1} {
+    if {$round == 1 && $::env(GATE_TARGET) eq "latest"} {
+      set target [tcl::mathfunc::max {*}[lmap branch [array names arrivals] {set mean($branch)}]]
+    } elseif {$round == 1} {
       set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     }
     set padded 0
