@@ -64,6 +64,8 @@ P45  duskwing         routed    +29.3      0.0          +1.9  78       0     2,8
 P45  duskwing_eco1    routed    +16.2      0.0          +4.8  n/m      0     2,886.2
 P46  reference_path   ECO round -27.0 fl.  -831.7 fl.   -45.0 n/m      n/m   n/m
 P46  canceller_slice  ECO round -29.8 fl.  -432.7 fl.   +2.2  n/m      n/m   n/m
+P47  canceller_slice  ECO round -35.7 fl.  -3,126.8 fl. -17.3 n/m      n/m   n/m
+P48  reference_path   routed    +0.3       0.0          +2.6  n/m      n/m   1,375.8
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -160,6 +162,14 @@ own figures at the start of the last round). The reference partition's
 gated registers came 80 to 110 ps after its free port registers, and the
 slice's gated delayed samples 90 ps after the multipliers that they feed.
 Its record is "P46: first build of the gated partitions".
+
+P47 to P49 balanced the gated partitions' clock trees on the final RTL of
+release 1.3. P47's slice stopped in its first ECO round, where the gated
+gain registers came about 80 ps after the multipliers that they feed. P48's
+reference partition, with its gated branches and port registers padded,
+is signed off at 6.51 mW against release 1.2's 7.53 mW, and its figures
+are now the record check's. P49 gave the slice the same step. Their record
+is "P47 to P49: trees of the gated partitions".
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
