@@ -266,6 +266,20 @@ strap's whole current at one node in the strap's middle. With each
 partition's power drawn along its straps instead (``make eco1-ir-top``),
 the top reads 0.620% on VDD and 0.360% on VSS (run P45).
 
+For the chip's power budget, each instance of the block draws the power
+given in the following table, as the sign-off command reads it on the
+top's workload run (80,063 cycles of the core clock at 904.22 ps, typical
+corner, functional mode, final netlists with routed parasitics, each macro
+at its Liberty power and 2 mW). The modem carries two instances.
+
+=================== ================== ================== =====================
+Level               Release 1.2        Release 1.3        Release 1.3 target
+=================== ================== ================== =====================
+reference_path      7.53 mW (P45)      6.51 mW (P48)      at most 6.9 mW
+canceller_slice     55.06 mW (P45)     not yet signed off at most 52.2 mW
+duskwing_eco1       235.97 mW (P45)    not yet signed off at most 224.2 mW
+=================== ================== ================== =====================
+
 4.3 Top budgets
 -------------------------------------------------------------------------------
 
