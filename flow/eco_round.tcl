@@ -90,7 +90,9 @@ global_route -start_incremental
 # The fast corner's slew ran up to 8% above the slow one's on the scan
 # enable nets, where only the slow corner had been held to a margin.
 repair_design -slew_margin 20 -cap_margin 20 -max_utilization 90
-repair_timing -setup -setup_margin 2 -skip_last_gasp -max_utilization 90
+# Buffer removal is left out: its slack estimate crashed the round with a
+# segmentation fault in both partitions (runs P46 and P49).
+repair_timing -setup -setup_margin 2 -skip_last_gasp -skip_buffer_removal -max_utilization 90
 if {"FF" in $corners} {
   repair_timing -hold -hold_margin 6 -max_buffer_percent 2 -max_utilization 90
 
