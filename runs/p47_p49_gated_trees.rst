@@ -85,8 +85,14 @@ a gate. The power goal of at most 6.9 mW is met by 0.39 mW.
 3 P49
 ===============================================================================
 
-P49 (commit 239cb7d) gave the slice the balancing step with the target at
-the latest branch instead of the mean. After the tree the free registers'
+P49 (commit 239cb7d, then e69a64d for its ECO rounds) gave the slice the
+balancing step with the target at the latest branch instead of the mean. After the tree the free registers'
 branch came at 399.4 ps against 326.8 ps before its pads, every branch
 within 13 ps of 392 ps, and the port registers between 396.9 and 406.3 ps,
-with setup at -1.9 ps and hold at -7.3 ps.
+with setup at -1.9 ps and hold at -7.3 ps. The ECO stage started at
++5.3 ps of setup and -18.4 ps of hold, put 960 hold buffers in and left
+-9.0 ps, and found no long clock net. The first ECO round started at
+-5.9 ps and -15.3 ps, and the second at -9.3 ps and -7.9 ps, whose setup
+repair stopped with the segmentation fault in buffer removal that P46's
+reference partition had met. The rounds leave buffer removal out since
+commit e69a64d, and P49's rounds were run again from its ECO stage.
