@@ -276,9 +276,13 @@ at its Liberty power and 2 mW). The modem carries two instances.
 Level               Release 1.2        Release 1.3        Release 1.3 target
 =================== ================== ================== =====================
 reference_path      7.53 mW (P45)      6.51 mW (P48)      at most 6.9 mW
-canceller_slice     55.06 mW (P45)     not yet signed off at most 52.2 mW
+canceller_slice     55.06 mW (P45)     51.92 mW (P49)     at most 52.2 mW
 duskwing_eco1       235.97 mW (P45)    not yet signed off at most 224.2 mW
 =================== ================== ================== =====================
+
+P49's slice figure comes from the power check of a partial sign-off run of
+a slice that still misses hold (record "P47 to P49: trees of the gated
+partitions"), and is not signed off.
 
 4.3 Top budgets
 -------------------------------------------------------------------------------

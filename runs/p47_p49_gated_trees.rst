@@ -95,4 +95,18 @@ with setup at -1.9 ps and hold at -7.3 ps. The ECO stage started at
 -5.9 ps and -15.3 ps, and the second at -9.3 ps and -7.9 ps, whose setup
 repair stopped with the segmentation fault in buffer removal that P46's
 reference partition had met. The rounds leave buffer removal out since
-commit e69a64d, and P49's rounds were run again from its ECO stage.
+commit e69a64d, and P49's rounds were run again from its ECO stage. Both
+then finished, and the flow's final report gave setup at no miss at SS and
+hold at -8.0 ps at FF (func) and -4.2 ps (shift). Part of the sign-off
+(power, slack and clocks) was run on P49's database::
+
+    FAIL  slack   hold/func/FF: -0.007959 ns, cfg_epsilon[5] to epsilon[5]$_DFF_P_/D; 64 of 9484 endpoints miss
+    PASS  clocks  10 of 10 items passed
+    PASS  power   3 of 3 items passed
+    figures: power_mw=51.923 period_ns=0.90422 setup_slack_ns=0.001723 hold_slack_ns=-0.007959
+
+The slice draws 51.92 mW against release 1.2's 55.06 mW, 3.14 mW or 5.7%
+less, within its goal of at most 52.2 mW. The hold misses are on the
+configuration and other input paths, whose registers now take the clock at
+about 400 ps after the pin against about 274 ps in P45. P49 is not signed
+off, and its other checks were not run.

@@ -66,6 +66,7 @@ P46  reference_path   ECO round -27.0 fl.  -831.7 fl.   -45.0 n/m      n/m   n/m
 P46  canceller_slice  ECO round -29.8 fl.  -432.7 fl.   +2.2  n/m      n/m   n/m
 P47  canceller_slice  ECO round -35.7 fl.  -3,126.8 fl. -17.3 n/m      n/m   n/m
 P48  reference_path   routed    +0.3       0.0          +2.6  n/m      n/m   1,375.8
+P49  canceller_slice  routed    +1.7       0.0          -8.0  n/m      n/m   n/m
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -168,8 +169,10 @@ release 1.3. P47's slice stopped in its first ECO round, where the gated
 gain registers came about 80 ps after the multipliers that they feed. P48's
 reference partition, with its gated branches and port registers padded,
 is signed off at 6.51 mW against release 1.2's 7.53 mW, and its figures
-are now the record check's. P49 gave the slice the same step. Their record
-is "P47 to P49: trees of the gated partitions".
+are now the record check's. P49 gave the slice the same step and reads
+51.92 mW, but misses hold by 8.0 ps at FF at 64 input endpoints, and only
+its power, slack and clocks checks were run. Their record is "P47 to P49:
+trees of the gated partitions".
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths
