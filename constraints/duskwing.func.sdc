@@ -114,9 +114,8 @@ set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 
 # The chain ends are timed as data pins in this mode too, since the partition
 # views carry their scan arcs whatever scan_en holds. scan_en and test_mode
-# are held by case analysis here and get no delay, so that the flow, which
-# frees scan_en for hold repair of the shift paths, leaves its fanout tree
-# untimed in this mode. The shift constraints time it.
+# are held by case analysis here and get no delay. The shift constraints time
+# scan_en to every SE pin.
 set_input_delay {*}$core_outside -max 405 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0   [get_ports scan_in*]
 

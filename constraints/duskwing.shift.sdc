@@ -33,9 +33,10 @@ if {[llength $typical_only]} {
 # Mode
 # ============================================================================
 
-# Shift: every scan flop takes its scan input, the AXI clock gate is held
-# open, and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode holds the AXI clock gate open and bypasses the reset
+# synchronizers. scan_en is timed from its input delay and held nowhere, so
+# its paths to every SE pin and the D paths of the capture cycle are timed on
+# the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -53,7 +54,7 @@ source /opt/signoff/sdc.tcl
 
 # The tester drives and samples every pin at a quarter of the shift period.
 set shift_outside [at_mean_arrival clk_shift]
-set shift_inputs  [get_ports -filter "direction == input" {tx_* rx* axi_* clk_axi_en scan_in*}]
+set shift_inputs  [get_ports -filter "direction == input" {tx_* rx* axi_* clk_axi_en scan_en scan_in*}]
 
 set_input_delay {*}$shift_outside -max 2500 $shift_inputs
 set_input_delay {*}$shift_outside -min 0    $shift_inputs

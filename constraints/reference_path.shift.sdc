@@ -31,9 +31,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # Mode
 # =============================================================================
 
-# Every scan flop takes SI and every clock gate passes the clock while the
-# chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed from its input delay below and held nowhere. With it held
+# at 1, OpenSTA passes no clock edge through the gates and times no path into
+# an SE pin. The D paths of the capture cycle are timed on the shift clock too.
 
 # =============================================================================
 # Port environment
@@ -51,9 +51,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_shift]
 set budget  5000
 
-# Scan chain ends
-set_input_delay  {*}$outside -max $budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min 0       [get_ports {scan_in[*]}]
+# Scan chain ends and enable
+set_input_delay  {*}$outside -max $budget [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0       [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0       [get_ports {scan_out[*]}]
 

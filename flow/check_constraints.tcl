@@ -8,9 +8,6 @@ read_corners SS
 
 set mode $::env(MODE)
 read_constraints $mode
-if {$mode eq "shift"} {
-  time_shift_through_gates
-}
 
 # Unstitched scan inputs would count as unconstrained endpoints, which is
 # why this check waits for the chains.

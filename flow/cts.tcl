@@ -318,7 +318,7 @@ if {$balance_gates} {
 
 set ::clock_tree_built 1
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 detailed_placement
 estimate_parasitics -placement

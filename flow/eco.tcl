@@ -29,7 +29,7 @@ foreach corner {SS FF} {
 # their reference register from the clock arrivals. Picked on estimated
 # wires, it moved the slice's reset input hold by 7.6 ps (run P18).
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 report_wns -digits 1
 report_tns -digits 1

@@ -35,7 +35,7 @@ foreach corner $corners {
   read_spef -corner $corner $build/$from.spef
 }
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 report_wns -digits 1
 report_tns -digits 1

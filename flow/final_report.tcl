@@ -19,9 +19,6 @@ set ::clock_tree_built 1
 
 read_spef $build/6_final.spef
 read_constraints $mode
-if {$mode eq "shift"} {
-  time_shift_through_gates
-}
 
 # =============================================================================
 # Timing

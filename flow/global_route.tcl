@@ -46,7 +46,7 @@ global_route -verbose {*}$congestion \
 # pick their reference register from the clock arrivals
 estimate_parasitics -global_routing
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design
 
 global_route -start_incremental

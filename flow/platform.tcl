@@ -87,12 +87,14 @@ proc read_constraints {mode} {
   }
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves every gated register of the shift mode untimed. The scan flops' SE
-# pins are held instead and the gates' SE is timed from scan_en.
-proc time_shift_through_gates {} {
+# Repair sessions read the functional constraints with scan_en freed, so
+# that repair buffers its fanout and hold repair sees the shift paths. Once
+# the tree is built it also gets the shift mode's earliest arrival, zero at
+# the mean clock arrival, and no latest one, so hold repair covers its paths
+# to the SE pins while setup leaves them to the shift mode.
+proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
-  set_input_delay -clock clk_shift -max 5000 [get_ports scan_en]
-  set_input_delay -clock clk_shift -min 0    [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
+  }
 }

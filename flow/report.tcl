@@ -11,9 +11,6 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 
 read_constraints $mode
-if {$mode eq "shift"} {
-  time_shift_through_gates
-}
 
 set_wire_models
 set_routing_layers -signal M2-M5 -clock M2-M5

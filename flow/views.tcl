@@ -36,8 +36,8 @@ foreach line [split $text "\n"] {
 close $channel
 read_sdc $sdc
 
-# scan_en is freed so that the view carries the scan_in setup and scan_out
-# arcs that the top times in shift.
+# scan_en is freed so that the view carries the scan_en and scan_in checks
+# and the scan_out arcs that the top times in shift.
 unset_case_analysis [get_ports scan_en]
 
 read_spef $::env(BUILD)/6_final.spef

@@ -78,17 +78,6 @@ foreach {instance level} $partitions {
 set ::clock_tree_built 1
 quietly "constraints" { read_sdc constraints/duskwing.$mode.sdc }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves every gated register untimed in shift. The scan flops' SE pins are
-# held instead and the gates' SE is timed from scan_en, as in the top's flow.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
-    -filter "lib_pin_name == SE"]
-  set_input_delay -clock clk_shift -max 2500 [get_ports scan_en]
-  set_input_delay -clock clk_shift -min 0    [get_ports scan_en]
-}
-
 # =============================================================================
 # Annotation
 # =============================================================================

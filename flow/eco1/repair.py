@@ -35,10 +35,8 @@ tcl("set ::clock_tree_built 1")
 tcl("set_layers")
 tcl(f"read_spef {build}/{source}.spef")
 tcl(f"read_constraints {mode}")
-if mode == "shift":
-    tcl("time_shift_through_gates")
-else:
-    tcl("unset_case_analysis [get_ports scan_en]")
+if mode == "func":
+    tcl("free_scan_enable")
 
 tcl("""
 proc endpoint_slack {name delay} {
@@ -64,8 +62,7 @@ with open(f"{reports}/eco1_endpoints.txt") as handle:
 # The route of the change also moves neighbouring wires. In the first run
 # it took the base's worst hold path at FF (slice_cfg_epsilon[108]) from
 # +1.9 to -0.2 ps, so every endpoint now below the base's own worst hold
-# slack is listed with the ECO's endpoints. Paths from scan_en are left
-# out, as in the base's lists: sign-off holds it constant in shift.
+# slack is listed with the ECO's endpoints.
 floor = 1.0
 
 if step == "list":
@@ -76,7 +73,6 @@ if step == "list":
       set names {{}}
       foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \\
                       -slack_max {floor}] {{
-        if {{[get_full_name [get_property $path startpoint]] eq "scan_en"}} continue
         lappend names [get_full_name [get_property $path endpoint]]
       }}
       join $names "\\n"

@@ -453,7 +453,7 @@ clock_tree_synthesis \
 
 set ::clock_tree_built 1
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 detailed_placement
 estimate_parasitics -placement
 

@@ -20,7 +20,7 @@ estimate_parasitics -placement
 read_constraints func
 
 # The scan enable stays free, so that hold repair also sees the shift paths
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 if {$corner eq "SS"} {
   repair_timing -setup -skip_last_gasp

@@ -32,12 +32,9 @@ set_layers
 # The parasitics come before the constraints, whose port budgets pick their
 # reference register from the clock arrivals that they give
 read_spef $build/$::env(SPEF).spef
-if {$mode eq "shift"} {
-  read_constraints shift
-  time_shift_through_gates
-} else {
-  read_constraints func
-  unset_case_analysis [get_ports scan_en]
+read_constraints $mode
+if {$mode eq "func"} {
+  free_scan_enable
 }
 
 set block [ord::get_db_block]
@@ -269,9 +266,8 @@ if {$step eq "slew"} {
 #
 # In shift the AXI inputs are timed from the mean arrival of every register,
 # and the AXI registers' clock comes about 23 ps after it at FF (P26), so
-# their hold misses there and not in the functional mode. Paths from
-# scan_en are left out: sign-off holds it constant in shift, and only this
-# session times it, from the timing that time_shift_through_gates gives it.
+# their hold misses there and not in the functional mode. The shift list
+# also holds the paths from scan_en to the SE pins.
 #
 # Paths from clk_axi to clk_core registers miss first at SS, where the skew
 # between the two trees grows with the cell delays. In P31 ten scan inputs
@@ -279,7 +275,6 @@ if {$step eq "slew"} {
 if {$step eq "list"} {
   set channel [open $reports/5_4_hold_list.$mode.$corner.txt w]
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 5.0] {
-    if {[get_full_name [get_property $path startpoint]] eq "scan_en"} continue
     puts $channel [format "%s %.2f" [pin_name [get_property $path endpoint]] [get_property $path slack]]
   }
   close $channel

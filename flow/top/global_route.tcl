@@ -50,7 +50,7 @@ global_route -verbose -congestion_iterations 10 {*}$congestion \
 # detailed routing (run P25).
 estimate_parasitics -global_routing
 read_constraints func
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design -slew_margin 20 -cap_margin 20
 
 global_route -start_incremental

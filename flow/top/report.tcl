@@ -15,15 +15,6 @@ file mkdir $reports
 
 read_sdc constraints/duskwing.$mode.sdc
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
-# leaves the AXI registers untimed in shift. The gate's SE is timed from
-# scan_en instead.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay -clock clk_shift -max 2500 [get_ports scan_en]
-    set_input_delay -clock clk_shift -min 0    [get_ports scan_en]
-}
-
 set_wire_models
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
