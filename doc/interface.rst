@@ -102,10 +102,11 @@ Each receive link ``rxk`` carries one subband sample in every 36th
 ``clk_core`` cycle. Its valid starts a frame of slice k, and the decimator's
 grouping of transmit samples is fixed relative to it (Duskwing datapath
 arithmetic, section 2.2). A sample that arrives fewer than 36 cycles after the
-last accepted one is dropped and gives no cancelled sample. A missing sample
-gives no cancelled sample and does not disturb the adaptation. Samples are
-ignored, and give no output, while the slice is disabled, in reset or
-initializing.
+last accepted one is dropped and gives no cancelled sample. A sample may also
+come more than 36 cycles after the last accepted one, and starts its frame as
+it arrives. A missing sample gives no cancelled sample and does not disturb
+the adaptation. Samples are ignored, and give no output, while the slice is
+disabled, in reset or initializing.
 
 3.3 Cancelled links
 -------------------------------------------------------------------------------
@@ -177,13 +178,14 @@ A register is protected while the enable bit of its unit is 1. The
 configuration of an enabled unit is therefore static, and software must
 disable the unit, write, and enable it again.
 
-The slave serves one transfer at a time. A write starts once both its address
-and its data are valid, in either order. When a read and a write are both
-waiting in the same cycle, they are served in turn. The one that did not go
-last goes first, and a read goes first after reset. A read and a write of one
-register in one cycle therefore return the old value if the read goes first
-and the new value otherwise. The slave holds ``axi_bvalid`` or ``axi_rvalid``
-until the master takes the response.
+The slave serves one transfer at a time and serves none while a response is
+held, so ``axi_bvalid`` and ``axi_rvalid`` are never high together. A write
+starts once both its address and its data are valid, in either order. When a
+read and a write are both waiting in the same cycle, they are served in turn.
+The one that did not go last goes first, and a read goes first after reset.
+A read and a write of one register in one cycle therefore return the old
+value if the read goes first and the new value otherwise. The slave holds
+``axi_bvalid`` or ``axi_rvalid`` until the master takes the response.
 
 A transfer is served on the ``clk_axi`` edge after which its ``axi_bvalid`` or
 ``axi_rvalid`` is first high. A write takes effect on that edge, and a read
@@ -204,9 +206,9 @@ Address        Name            Mode Reset      Contents
 0x008          STATUS          RO   0          running flags
 0x00C          MON_FLAGS       W1C  0          window flags of the monitors
 0x010          REF_DELAY       RWP  0          coarse and fine delay
-0x100 + 0x20k  NCO_STEP k      RWP  0          NCO phase step per transmit sample
+0x100 + 0x20k  NCO_STEP k      RWP  0          NCO phase step, bits 31:0
 0x104 + 0x20k  MU k            RWP  0          step size, bits 15:0
-0x108 + 0x20k  EPSILON k       RWP  1          regularization
+0x108 + 0x20k  EPSILON k       RWP  1          regularization, bits 31:0
 0x200 + 0x10k  MON_WINDOW k    RW   0          monitor window, bits 15:0
 0x204 + 0x10k  MON_POWER_LO k  RO   0          residual power bits 31:0
 0x208 + 0x10k  MON_POWER_HI k  RO   0          window count and power bits 47:32
@@ -236,9 +238,16 @@ MON_POWER_HI   15:0    POWER_HIGH       residual power bits 47:32
 MON_POWER_HI   31:16   WINDOWS          windows completed, modulo 65536
 ============== ======= ================ =========================================
 
-MU is unsigned with 1.0 at 32768. EPSILON is unsigned and is added to the
-window power, and a sum of 0 is taken as 1. NCO_STEP is the phase added per
-transmit sample, with a full turn at 2^32.
+A STATUS read served at least 70 cycles after the write response that sets
+SLICE_EN k, or 74 after a core reset's release, shows SLICE_RUN k at 1, and
+REF_RUN from 261 and 264. A read served at least 5 cycles after the write
+response that clears an enable shows its bit at 0. Reads served earlier show
+the old value.
+
+MU is unsigned with 1.0 at 32768. Steps above 16384 (0.5) are not supported,
+since each update lands two frames late and larger steps can diverge. EPSILON
+is unsigned and is added to the window power, and a sum of 0 is taken as 1.
+NCO_STEP is the phase added per transmit sample, with a full turn at 2^32.
 
 4.3 Residual power monitors
 -------------------------------------------------------------------------------
@@ -248,7 +257,7 @@ slice k. With MON_WINDOW k = W > 0, every W cancelled samples close a window.
 The sum of those W samples is then moved to the 48-bit result, WINDOWS is
 incremented, and the sum restarts at 0. With W = 0 the monitor is stopped and
 its sum and sample count are 0, while the result and WINDOWS keep their
-values. A new W takes effect with the next cancelled sample, and a window
+values. A new W > 0 takes effect with the next cancelled sample, and a window
 whose count already reaches the new W closes then.
 
 A read of MON_POWER_LO k returns the result's bits 31:0 and, in the same
@@ -337,10 +346,11 @@ on C + 2 or C + 3 returns the new window, and MISSED k is set. A MON_FLAGS read
 shows MISSED k from C + 4 or C + 5.
 
 A MON_WINDOW write reaches the monitor at most 24 cycles after its write
-response (section 6.3). A write of 0 stops the monitor only then, and a sample
-that the monitor took before the stop is still summed. A window can therefore
-close up to 24 cycles after the write response of MON_WINDOW k = 0, and it
-moves its result, increments WINDOWS and sets the flags like any other window.
+response (section 6.3). A write of 0 stops the monitor only then, even if
+W > 0 follows before the next sample, and a sample that the monitor took
+before the stop is still summed. A window can therefore close up to 24 cycles
+after the write response of MON_WINDOW k = 0, and it moves its result,
+increments WINDOWS and sets the flags like any other window.
 Once the monitor has stopped, no window closes until MON_WINDOW k is written
 with W > 0. No window closes either while slice k sends no cancelled samples.
 In both cases the result and WINDOWS keep their values, and so do the flags,
@@ -360,7 +370,9 @@ at once. The current frame and any pending tap update are dropped, a cancelled
 sample that has not reached the slice's output register is not sent, and the
 unit's outputs go low. Enabling it again clears its memories, taps included,
 and restarts it from zero, as after a core reset. Taps are cleared only this
-way. Writing ADAPT to 0 freezes the taps from the next frame on.
+way. Clearing ADAPT stops the updates of the frames that start after it
+reaches the slice, and the update of each earlier frame still lands two
+frames later (Duskwing datapath arithmetic, section 2.5).
 
 6 Resets
 ===============================================================================
@@ -440,32 +452,37 @@ Item                                       Cycles
 ========================================== ===================================
 rst_core_n low, minimum                    8
 rst_axi_n low, minimum                     8 (four clk_axi edges)
-core reset release to first accepted rx    2 + 2 + 1 + 1 + 64 + 2 = 72, at most
-core reset release to first accepted tx    2 + 2 + 1 + 1 + 256 + 2 = 264, at most
+core reset release to first accepted rx    2 + 2 + 1 + 1 + 1 + 64 - 2 = 69
+core reset release to first accepted tx    2 + 2 + 1 + 1 + 256 - 1 = 261
 AXI reset release to first AXI transfer    4 rising edges of clk_axi
-enable write response to first accepted rx 71
+enable write response to first accepted rx 1 + 1 + 1 + 64 - 2 = 65
 ========================================== ===================================
 
-The core reset's counts are made of the synchronizer, the two reset
-stations, the partition's own reset input register, one cycle for the unit's
-own control, the memory clear and the input registers. The two reset
-stations delay the reset's fall and its rise alike, so they add to the
-initialization times but not to the minimum length. An enable passes one
-configuration station instead of the two reset stations. After an AXI reset
-the ready outputs rise with the third rising edge of clk_axi, so the first
-transfer is taken at the fourth.
+After a core reset the counts are the synchronizer (2), the two reset
+stations (2) and the partition's reset input register (1). After an enable
+they are the configuration station (1) and the unit's enable register (1),
+which a slice also passes after a reset. Every count then adds one cycle of
+the unit's control (1) and the memory clear (64 or 256), and takes off the
+input registers that a sample passes before it is accepted (2 for rx, 1 for
+tx). A sample at the pin in the cycle given is the first accepted, and one a
+cycle earlier is ignored. A slice counts its reference samples (Duskwing
+datapath arithmetic, section 2.1, j = 0) from the one in its reference input
+register in the cycle in which its first rx can be in its receive input
+register. The two reset stations delay the reset's fall and its rise alike,
+so they add to the initialization times but not to the minimum length. After
+an AXI reset the ready outputs rise with the third rising edge of clk_axi, so
+the first transfer is taken at the fourth.
 
-The remaining delays between events are bounded as given in the following
-table.
+The remaining delays between events are given in the following table.
 
-========================================================== ====================
-Delay                                                      Cycles, at most
-========================================================== ====================
-AXI write response to its effect in the core datapath      24
-rst_core_n falling to all valid outputs low                7
-cancelled sample at the pin to its monitor sum             12
-REF_EN write response to the first accepted tx sample      263
-========================================================== ====================
+====================================================== =========================
+Delay                                                  Cycles
+====================================================== =========================
+AXI write response to its effect in the core datapath  at most 24
+rst_core_n falling to all valid outputs low            at most 7
+cancelled sample at the pin to its monitor sum         at most 12
+REF_EN write response to the first accepted tx sample  1 + 1 + 1 + 256 - 1 = 258
+====================================================== =========================
 
 The testbench keeps samples and reads clear of these windows. Both resets
 together act as each alone, with the slave accepting its first transfer after
