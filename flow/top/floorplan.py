@@ -2,6 +2,7 @@
 # floorplan.py : top outline, partitions, pins and keep-outs
 # ----------------------------------------------------------------------------
 
+import bisect
 import os
 import re
 
@@ -222,53 +223,97 @@ tcl(f"source {os.path.dirname(os.path.abspath(__file__))}/pdn.tcl")
 # M7 reservation
 # ============================================================================
 
-# A third of the M7 tracks is kept for buses that cross the block: one band of
-# 36 tracks in every 108, with holes where the grid's via stacks stand.
-m7 = block.getTech().findLayer("M7")
-m7_pitch = to_dbu(0.064)
-m7_offset = to_dbu(0.016)
-band_tracks = 36
-period = 3 * band_tracks * m7_pitch
-bands = to_dbu(die_width) // period
-first_track = ((to_dbu(die_width) - bands * period) // 2 + band_tracks * m7_pitch) // m7_pitch
+# A third of the M7 tracks is kept for buses that cross the block. Each band
+# lies in a gap of the grid, on tracks that no M7 shape comes near from the
+# south edge to the north edge, so that a bus can use any of its tracks. The
+# stacks stand on every M5 strap of the top and the partitions, and the
+# bands therefore follow the straps rather than a fixed period.
+BAND_TRACKS = 36
+NARROWEST_BAND = 12
 
-stacks = []
+m7 = block.getTech().findLayer("M7")
+half_width = m7.getWidth() // 2
+m7_pitch = to_dbu(0.064)
+tracks = list(block.findTrackGrid(m7).getGridX())
+target = -(-len(tracks) // 3)
+
+
+def via_pads(via, origin):
+    return [(origin[0] + box.xMin(), origin[1] + box.yMin(), origin[0] + box.xMax(), origin[1] + box.yMax())
+            for box in via.getBoxes() if box.getTechLayer() == m7]
+
+
+# Grid shapes, vias by their M7 pads, and any M7 geometry of the partitions
+shapes = []
 for net in block.getNets():
-    if not net.isSpecial():
-        continue
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia():
-                via = box.getTechVia() or box.getBlockVia()
-                layers = (via.getBottomLayer(), via.getTopLayer())
-            else:
-                layers = (box.getTechLayer(),)
-            if m7 in layers:
-                stacks.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                shapes += via_pads(box.getTechVia() or box.getBlockVia(), box.getViaXY())
+            elif box.getTechLayer() == m7:
+                shapes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+for inst in partitions.values():
+    master = inst.getMaster()
+    boxes = list(master.getObstructions())
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            boxes += list(mpin.getGeometry())
+    for box in boxes:
+        if box.getTechLayer() == m7:
+            corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+            for corner in corners:
+                inst.getTransform().apply(corner)
+            xs, ys = sorted(corner.x() for corner in corners), sorted(corner.y() for corner in corners)
+            shapes.append((xs[0], ys[0], xs[1], ys[1]))
 
-# The whole periods leave the reservation a few tracks short of a third of
-# the die's tracks, so a narrower band takes the rest, in the west margin.
-band_list = [(first_track + band * 3 * band_tracks, band_tracks) for band in range(bands)]
-all_tracks = to_dbu(die_width) // m7_pitch
-short = -(-all_tracks // 3) - bands * band_tracks
-if short > 0:
-    assert short < first_track, "the west margin has no room for the narrow band"
-    band_list.insert(0, ((first_track - short) // 2, short))
+# A wire on a track is closed by a shape nearer than the spacing for the
+# shape's width.
+closed = set()
+for x0, y0, x1, y1 in shapes:
+    reach = m7.getSpacing(min(x1 - x0, y1 - y0)) + half_width
+    closed.update(tracks[bisect.bisect_right(tracks, x0 - reach):bisect.bisect_left(tracks, x1 + reach)])
 
-clearance = to_dbu(0.1)
+gaps = []
+for index, x in enumerate(tracks):
+    if x in closed:
+        continue
+    if gaps and gaps[-1][1] == index:
+        gaps[-1][1] += 1
+    else:
+        gaps.append([index, index + 1])
+
+# Bands are laid west to east, as wide as their gap up to BAND_TRACKS, each
+# where the reservation would otherwise fall behind a third of the tracks
+# west of the band's east edge, so that the bands follow a third of the
+# width. A gap narrower than NARROWEST_BAND tracks holds no band.
+bands = []
 reserved = 0
-for left_track, width_tracks in band_list:
-    left = m7_offset + left_track * m7_pitch - m7_pitch // 2
-    right = left + width_tracks * m7_pitch
-    holes = sorted((y0 - clearance, y1 + clearance) for x0, y0, x1, y1 in stacks
-                   if x1 + clearance > left and x0 - clearance < right)
-    bottom = 0
-    for hole_bottom, hole_top in holes + [(to_dbu(die_height), to_dbu(die_height))]:
-        if hole_bottom > bottom:
-            odb.dbObstruction_create(block, m7, left, bottom, right, hole_bottom)
-            reserved += (right - left) * (hole_bottom - bottom)
-        bottom = max(bottom, hole_top)
-print(f"M7 reserved: {len(band_list)} bands, {sum(width for _, width in band_list)} of {all_tracks} tracks, "
-      f"{100.0 * reserved / (to_dbu(die_width) * to_dbu(die_height)):.1f}% of the layer")
+for first, last in gaps:
+    if last - first < NARROWEST_BAND:
+        continue
+    width = min(BAND_TRACKS, last - first)
+    start = first
+    while start + width <= last and reserved < target:
+        if 3 * reserved < start + width:
+            taken = min(width, max(NARROWEST_BAND, target - reserved))
+            bands.append((start, taken))
+            reserved += taken
+            start += taken
+        else:
+            start += 1
+assert reserved >= target, f"the gaps of the grid hold {reserved} of the {target} tracks in bands"
+
+# Each band is one blockage over the die's height
+covered = 0
+for start, width in bands:
+    left = max(0, tracks[start] - m7_pitch // 2)
+    right = min(to_dbu(die_width), tracks[start + width - 1] + m7_pitch // 2)
+    odb.dbObstruction_create(block, m7, left, 0, right, to_dbu(die_height))
+    covered += right - left
+starts = [start for start, _ in bands]
+print(f"M7 reserved: {reserved} of {len(tracks)} tracks in {len(bands)} bands of "
+      f"{min(width for _, width in bands)} to {max(width for _, width in bands)}, "
+      f"{len(tracks) - len(closed)} tracks open over the height, {100.0 * covered / to_dbu(die_width):.1f}% "
+      f"of the layer, bands at most {max(b - a for a, b in zip(starts, starts[1:]))} tracks apart")
 
 design.writeDb(f"{build}/2_1_floorplan.odb")
