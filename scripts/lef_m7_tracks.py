@@ -9,9 +9,9 @@ import sys
 
 import odb
 
-# The grid's via stacks stand on some reserved tracks, so a track counts as
-# free when a wire on it is open over at least half of the outline's height.
-OPEN_SHARE = 0.5
+# A track is free when a wire on it is open from the south edge to the north
+# edge, since a bus that crosses the block needs the whole height.
+RESERVED_SHARE = 1.0 / 3.0
 
 
 def load(path):
@@ -138,7 +138,7 @@ def free_tracks(lef, database):
             length += max(0, upper - max(bottom, top))
             top = max(top, upper)
         shares[x] = 1.0 - length / height
-    free = {x for x, share in shares.items() if share >= OPEN_SHARE}
+    free = {x for x, share in shares.items() if share == 1.0}
     return block.getDbUnitsPerMicron(), tracks, bands, reserved, free, shares, len(shapes)
 
 
@@ -154,14 +154,15 @@ try:
     units, tracks, bands, reserved, free, shares, count = free_tracks(lef, database)
     outside = sorted(free - reserved)
     shut = sorted(reserved - free)
-    passed = not outside and not shut
-    line = (f"{os.path.basename(lef)}: {len(free)} of {len(tracks)} M7 tracks free, the reservation "
-            f"holds {len(reserved)} in {len(bands)} bands, {count} M7 shapes")
-    if free:
-        line += (f"; free tracks open over {100.0 * min(shares[x] for x in free):.1f} to "
-                 f"{100.0 * max(shares[x] for x in free):.1f}% of the height")
+    short = len(free) < RESERVED_SHARE * len(tracks)
+    passed = not outside and not shut and not short
+    line = (f"{os.path.basename(lef)}: {len(free)} of {len(tracks)} M7 tracks free from the south to the "
+            f"north edge, the reservation holds {len(reserved)} in {len(bands)} bands, {count} M7 shapes")
     if len(free) < len(tracks):
-        line += f", the others {100.0 * max(shares[x] for x in tracks if x not in free):.1f}% at most"
+        line += (f"; the other tracks are open over {100.0 * max(shares[x] for x in tracks if x not in free):.1f}% "
+                 f"of the height at most")
+    if short:
+        line += f"; fewer than {100.0 * RESERVED_SHARE:.2f}% of the tracks free"
     if outside:
         line += f"; {len(outside)} free outside the bands, first at x {outside[0] / units:.3f} um"
     if shut:
