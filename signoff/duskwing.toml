@@ -130,6 +130,13 @@ build   = "openroad -python -no_init -no_splash -exit tests/cases/measure_m7/dra
 command = "openroad -python -no_init -no_splash -exit scripts/measure_layout.py m7 build/duskwing/6_final.odb"
 says    = "m7: FAIL"
 
+[[fault]]
+name    = "grid_shape_on_reserved_track"
+needs   = ["build/duskwing/6_final.odb"]
+build   = "openroad -python -no_init -no_splash -exit tests/cases/measure_m7/draw_stack.py build/duskwing/6_final.odb build/duskwing/6_final.odb"
+command = "openroad -python -no_init -no_splash -exit scripts/measure_layout.py m7 build/duskwing/6_final.odb"
+says    = "m7: FAIL"
+
 # ------------------------------------------------------------------------------
 # Power goal of release 1.3
 # ------------------------------------------------------------------------------

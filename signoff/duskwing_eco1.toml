@@ -383,6 +383,13 @@ build   = "openroad -python -no_init -no_splash -exit tests/cases/measure_m7/dra
 command = "openroad -python -no_init -no_splash -exit scripts/measure_layout.py m7 build/duskwing_eco1/6_final.odb"
 says    = "m7: FAIL"
 
+[[fault]]
+name    = "grid_shape_on_reserved_track"
+needs   = ["build/duskwing_eco1/6_final.odb"]
+build   = "openroad -python -no_init -no_splash -exit tests/cases/measure_m7/draw_stack.py build/duskwing_eco1/6_final.odb build/duskwing_eco1/6_final.odb"
+command = "openroad -python -no_init -no_splash -exit scripts/measure_layout.py m7 build/duskwing_eco1/6_final.odb"
+says    = "m7: FAIL"
+
 # ------------------------------------------------------------------------------
 # Power goal of release 1.3
 # ------------------------------------------------------------------------------
