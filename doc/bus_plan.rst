@@ -55,8 +55,8 @@ padded with hold buffers and is never removed.
 The partitions own M1 to M5 over their outlines, so the top's buses cross
 them on M6 (east-west) and M7 (north-south), and run on M2 to M5 only in the
 corridors and channels. M7 carries no signal inside its reserved bands. In
-run P34 ``make measure`` found 2,462 of 7,385 tracks reserved and no shape
-inside them.
+run P34 ``make measure`` found 2,462 of 7,385 tracks reserved and no signal
+shape inside them.
 
 ``scripts/bus_report.py`` measures each bus at the partition pins of the
 final database. Its figures for run P34 (equal to P33's within 1 um) are given in the

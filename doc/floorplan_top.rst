@@ -117,16 +117,50 @@ axi_*, clk_axi_en, rst_*      east   10 um from the south corner to 2 um
 
 The top routes on M1 to M7. Over the partitions only M6 (horizontal) and M7
 (vertical) are free. One third of the M7 tracks is reserved for modem buses
-that cross the block. Routing blockages cover 36 tracks (2.304 um) in every
-108 (6.912 um), in bands spread evenly across the width. A narrower band in
-the west margin takes the 14 tracks that the whole periods leave short of a
-third, so that 2,462 of the layer's 7,385 tracks are reserved (run P27,
-``make measure``). The floorplan script's log gives 7,384 tracks, the die
-width divided by the pitch and rounded down, while the track grid, which
-starts 0.016 um from the edge, holds 7,385. A third of either count rounds
-up to 2,462. Each band has a hole of 0.1 um clearance around every M7 shape
-of the grid's via stacks, so the blockages cover 26.4% of the layer's area
-(run P27) while every third track stays reserved between the stacks.
+that cross the block. A reserved track is open from the south edge to the
+north edge, with no shape of the block nearer to a wire on it than the
+layer's spacing for that shape's width.
+
+The grid's stacks from M5 to M8 stand on every M5 strap of the top and of
+the partitions (section 4.2). Each stack's M7 pad is 0.032 um wide and 0.444
+um tall and closes the one or two tracks on which a wire would pass nearer
+to it than the spacing of 0.032 um, so the stack columns divide the layer
+into gaps of tracks that are open over the whole height. The bands are laid
+in these gaps, from west to east, by the floorplan script. A band is as wide
+as its gap, up to 36 tracks (2.304 um), and is laid wherever the reservation
+would otherwise fall behind a third of the tracks west of the band's east
+edge. A gap of fewer than 12 tracks holds no band. Each band is one routing
+blockage over the die's height, so no stack stands inside a band and the
+grid is unchanged by the reservation.
+
+Release 1.2 and the runs before it laid the bands at a fixed period of 108
+tracks with a hole of 0.1 um clearance around every stack, and counted their
+tracks by position in a band. In run P27 those blockages covered 26.4% of
+the layer. Both schemes on the placeholder floorplan
+(``TOP_VIEWS=placeholder``, section 7) are compared in the following table,
+as counted by ``make measure``.
+
+=================================== ============= ============
+Figure                              Fixed period  In the gaps
+=================================== ============= ============
+bands                               69            84
+tracks in a band                    2,462         2,462
+band tracks closed by a stack       240           0
+reserved over the whole height      194           2,462
+tracks open over the whole height   6,683         6,683
+blockage share of the layer         27.7%         33.3%
+=================================== ============= ============
+
+Of the 7,385 tracks, 2,462 are a third rounded up. The placeholders carry
+single straps at 2.16 um, while the partitions' abstracts carry VDD and VSS
+pairs at 2.976 um, so a top on the abstracts gets bands of its own. No such
+top has yet been built with bands in the gaps.
+
+``make measure`` (m7) counts a track as reserved when it lies inside a band
+whose blockages cover the die's height and no shape of any kind (grid,
+signal, pin or partition) closes it. It fails when fewer than a third of the
+tracks are reserved, when any track inside a band is closed, or when a
+signal wire enters a band.
 
 The tree is balanced on clock wires estimated on M5. Every stage allows
 clock nets on M2 to M7 except the global route, which holds them to M4 to

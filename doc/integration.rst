@@ -22,9 +22,13 @@ east         AXI4-Lite, clk_axi_en, rst_core_n, rst_axi_n, scan ports
 ============ ============================================================
 
 The block routes on M1 to M7. One third of the M7 tracks, in bands spread
-across the width, is kept free for modem buses that cross the block. M8 and
-M9 carry the block's grid and must be joined to the chip grid over the
-block's full area.
+across the width, is kept free for modem buses that cross the block, and
+each of these tracks is open from the south edge to the north edge. The
+bands lie between the columns of the block's grid stacks, so their widths
+(up to 36 tracks) and their spacing vary. The chip's router finds them as
+the gaps in the M7 obstructions of the abstract (section 4.1). M8 and M9
+carry the block's grid and must be joined to the chip grid over the block's
+full area.
 
 2 Clocks and resets
 ===============================================================================
@@ -102,10 +106,13 @@ the reserved bands, so that the tracks that section 1 keeps free for the
 modem's buses stay free. One wide rectangle between two bands would take
 the wide-metal spacing of 0.072 um and close the edge track of each band.
 The hand-off reads the written abstract back and counts the M7 tracks that
-are open over at least half the outline's height, and fails unless they
-are exactly the reserved ones (2,462 of 7,385 on release 1.1's top). On
+are open over the outline's whole height. It fails unless they are exactly
+the reserved ones and at least a third of all tracks. Up to release 1.2 it
+took a track as free when it was open over half the height, which passed
+2,462 of 7,385 tracks on release 1.1's top although stacks stood on some of
+them. The whole-height count has not yet been run on a routed top. On
 release 1.1's abstract, which obstructed M7 over the whole outline, the
-same count finds none (``make handoff-cases``).
+count finds none (``make handoff-cases``).
 
 Each Liberty view is written in a session with its own corner alone, from
 the functional constraints less the port budgets and the port drivers, and
