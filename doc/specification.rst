@@ -253,6 +253,12 @@ through a result station beside the register file, which copies them as one
 where the reset to the first monitor's window registers missed setup by
 139.9 ps and the monitor results to the AXI read data by 54.9 ps.
 
+A bus station clears its data together with its valid while its reset is
+low. A partition registers its rst_n pin and takes the reset one edge after
+its stations, so a slice can still send a sample into Ck on that edge. The
+cleared data keeps cancelk_data at 0 while cancelk_valid is low (Duskwing
+interface, section 3.3).
+
 Equal reference latency comes from equal structure. Every slice's path has
 exactly A, one B station and its own input register. B0 lies next to A, so
 its short path is padded for hold, not removed. The limit is 5 cycles, so two
