@@ -181,6 +181,11 @@ residual power monitors run on clk_core and accumulate \|e\|^2 of each slice
 over a programmable window. A result is 48 bits wide and is read as two
 words, and reading the low word captures the high word.
 
+A monitor takes ten cycles to sum a sample. A stop (MON_WINDOW k = 0) that
+reaches it during those cycles is held until the sample has committed, and
+the sum and the sample count are then cleared, even if MON_WINDOW k has
+been written with W > 0 again in the meantime.
+
 Revision 2 adds a READY and a MISSED flag for each monitor in the register
 MON_FLAGS, so that software finds a new window of any monitor with one read
 and can tell when a window was never returned. The register file compares the

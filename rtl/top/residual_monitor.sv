@@ -212,10 +212,23 @@ module residual_monitor (
     // ========================================================================
 
     // A stopped monitor is cleared only once a sample that arrived before
-    // the stop has committed.
+    // the stop has committed. A stop that comes while a sample is in the
+    // steps is held until then, since MON_WINDOW may be written with W > 0
+    // again before the sample commits.
+    logic stop_held;
+    logic stopping;
     logic clearing;
 
-    assign clearing = (stopped && !busy) || (committing && closes);
+    always_ff @(posedge clk) begin
+        if (!rst_n || !busy) begin
+            stop_held <= 1'b0;
+        end else if (stopped) begin
+            stop_held <= 1'b1;
+        end
+    end
+
+    assign stopping = (stopped || stop_held) && !busy;
+    assign clearing = stopping || (committing && closes);
 
     always_ff @(posedge clk) begin
         if (!rst_n || clearing) begin
@@ -246,7 +259,7 @@ module residual_monitor (
             windows <= windows_next;
         end else if (committing) begin
             count <= count_next;
-        end else if (stopped && !busy) begin
+        end else if (stopping) begin
             count <= 16'd0;
         end
     end
