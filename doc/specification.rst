@@ -59,7 +59,8 @@ so the result saturates to 16 bits. The aligned sample is in the
 partition's output register 11 cycles after its valid was at the tx pin.
 The first of these cycles is the partition's transmit input register, which
 the pins feed through buffers only, and the other 10 run from that register
-to the output register.
+to the output register. ref_data is 0 whenever ref_valid is low, and both
+registers clear on the same edge of a core reset.
 
 2.1 Clock gates
 -------------------------------------------------------------------------------
@@ -231,7 +232,8 @@ partitions' trees.
 ===============================================================================
 
 Every partition port is driven straight from a register or feeds a register
-through buffers only, and the top's stations are plain registers. The buses
+through buffers only, and the top's stations are registers without logic
+between them apart from their reset. The buses
 as built and their measured latencies are given in the Duskwing bus plan as
 built, section 1. The planned buses are listed in the following table.
 

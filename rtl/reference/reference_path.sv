@@ -297,9 +297,11 @@ module reference_path (
 
     // The output data stays on the ungated tree with the other port
     // registers. Behind a gate its later clock moves the port registers'
-    // mean arrival, from which the port budgets count.
+    // mean arrival, from which the port budgets count. It loads under the
+    // valid's own condition, so that a sample due on the edge on which the
+    // reset clears the valid is not left on ref_data.
     always_ff @(posedge clk) begin
-        if (active && emit_stage[9]) begin
+        if (reset_n && active && emit_stage[9]) begin
             ref_data <= {sample_i, sample_q};
         end else begin
             ref_data <= 32'd0;
