@@ -35,6 +35,12 @@ MONITOR_LAG         = 12
 # checked low only from this many cycles after rst_core_n falls.
 CORE_RESET_REACH    = 7
 
+# A MON_WINDOW write with cancelled samples in its reach may reach the monitor
+# in any cycle of a span, counted on the samples' pin cycles. A run of the
+# model takes one end of every span: all early, all late, or stops early and
+# other windows late, which keeps each stop open for longest.
+LANDING_RUNS        = ("early", "late", "long_stop")
+
 # ------------------------------------------------------------------------------
 # Arithmetic
 # ------------------------------------------------------------------------------
@@ -365,11 +371,13 @@ class Operation:
     keep_ready is issued before a reset, and its master keeps the response
     readies high through it. A read marked either may return the register
     as it was before or after the one event that its sampling window covers.
+    A MON_WINDOW write given landings reaches its monitor in a cycle from the
+    first to the second, and cancelled samples may lie within that reach.
     """
 
     def __init__(self, cycle, kind, address, data=0, strobe=0xF, may_abort=False,
                  first_edge=False, check_read=True, hold=None, either=False,
-                 prompt=False, keep_ready=False):
+                 prompt=False, keep_ready=False, landings=None):
         self.cycle = cycle
         self.kind = kind
         self.address = address
@@ -382,6 +390,7 @@ class Operation:
         self.held = hold is not None or keep_ready
         self.either = either
         self.prompt = prompt
+        self.landings = landings
         self.bresp = OKAY
         self.rresp = OKAY
         self.rdata = 0
@@ -413,10 +422,12 @@ class Unit:
 
 class Duskwing:
 
-    def __init__(self):
+    def __init__(self, landing="early"):
+        self.landing = landing
         self.registers = RegisterFile()
         self.reference = Unit("reference")
         self.slices = [Unit("slice%d" % k) for k in range(4)]
+        self.window_changes = [[] for _ in range(4)]
         self.monitor_events = [[] for _ in range(4)]
         self.monitor_zones = [[] for _ in range(4)]
         self.read_zones = []
@@ -457,7 +468,7 @@ class Duskwing:
                 self.registers.reset()
                 self.control_change(cycle, previous, 0, core_reset)
                 for k in range(4):
-                    self.monitor_events[k].append((cycle + AXI_EFFECT_MAX, "window", 0))
+                    self.window_changes[k].append((cycle + AXI_EFFECT_MAX, cycle + AXI_EFFECT_MAX, 0))
                     self.monitor_zones[k].append((cycle - 2, cycle + AXI_EFFECT_MAX + MONITOR_LAG,
                                                   "AXI reset"))
             elif kind == "axi_release":
@@ -468,6 +479,26 @@ class Duskwing:
                 payload.rmask = 0
             else:
                 self.register_operation(payload, core_reset)
+        self.land_windows()
+
+    def land_windows(self):
+        """Monitor events of the MON_WINDOW changes, at the ends of their spans that this run takes.
+
+        A change never lands before the one that the register file made before
+        it, so that a stop, the AXI reset's return to 0 included, is never
+        undone by an older window that lands after it.
+        """
+        for k in range(4):
+            last = None
+            for low, high, window in self.window_changes[k]:
+                if self.landing == "early" or (self.landing == "long_stop" and window == 0):
+                    time = low
+                else:
+                    time = high
+                if last is not None and time < last:
+                    time = last
+                self.monitor_events[k].append((time, "window", window))
+                last = time
 
     def register_operation(self, op, core_reset):
         previous = self.registers.control
@@ -490,9 +521,11 @@ class Duskwing:
         name, index = REGISTER_MAP[address][0:2]
         if name == "CONTROL":
             self.control_change(op.effect, previous, self.registers.control, core_reset)
+        elif name == "MON_WINDOW" and op.landings is not None:
+            self.window_changes[index].append(tuple(op.landings) + (self.registers.values[address],))
         elif name == "MON_WINDOW":
             window = self.registers.values[address]
-            self.monitor_events[index].append((op.effect + AXI_EFFECT_MAX, "window", window))
+            self.window_changes[index].append((op.effect + AXI_EFFECT_MAX, op.effect + AXI_EFFECT_MAX, window))
             self.monitor_zones[index].append((op.effect - 2, op.effect + AXI_EFFECT_MAX + MONITOR_LAG,
                                               "MON_WINDOW write"))
 

@@ -5,6 +5,7 @@
 
 import argparse
 import cmath
+import copy
 import math
 import os
 import random
@@ -401,7 +402,106 @@ def simulate(case):
     model = dm.Duskwing()
     model.pinned = case.pinned
     outputs = model.run(case.transmit, words, list(case.operations), case.resets)
+    if any(op.landings for op in case.operations):
+        merge_landings(case, model, words)
     return model, outputs, words
+
+
+def merge_landings(case, model, words):
+    """Run the model at the other ends of the MON_WINDOW landings, and open the reads that differ.
+
+    A LO read may return one of two windows, and each HI read after it must
+    then return the half of the same window. Any other read must agree in
+    every run.
+    """
+    counts = dict(dm.RANGE_EVENTS)
+    runs = [(model, case.operations)]
+    for landing in dm.LANDING_RUNS:
+        if landing == model.landing:
+            continue
+        operations = [copy.copy(op) for op in case.operations]
+        other = dm.Duskwing(landing)
+        other.pinned = case.pinned
+        if other.run(case.transmit, words, list(operations), case.resets) != model.outputs:
+            raise dm.ScheduleError("%s: cancelled samples depend on a MON_WINDOW landing" % case.name)
+        runs.append((other, operations))
+    dm.RANGE_EVENTS.clear()
+    dm.RANGE_EVENTS.update(counts)
+    for other, operations in runs:
+        check_landings(case, other, operations)
+    case.landing_models = {other.landing: other for other, _ in runs}
+
+    choices = {}
+    for i in sorted(range(len(case.operations)), key=lambda i: case.operations[i].cycle):
+        op = case.operations[i]
+        versions = [operations[i] for _, operations in runs]
+        if any((other.bresp, other.rresp) != (op.bresp, op.rresp) for other in versions):
+            raise dm.ScheduleError("%s: transfer at %d answers differently by landing" % (case.name, op.cycle))
+        if not op.rmask:
+            continue
+        name, link = op.dynamic if op.dynamic else (None, None)
+        if name == "MON_POWER_LO":
+            choices[link] = open_low_word(case, op, versions)
+        elif name == "MON_POWER_HI":
+            open_high_word(case, op, versions, choices.get(link))
+        elif len({(other.rdata, other.alternative) for other in versions}) > 1:
+            raise dm.ScheduleError("%s: read of %03x at %d depends on the landing"
+                                   % (case.name, op.address, op.cycle))
+
+
+def read_options(op):
+    return [op.rdata] + ([op.alternative] if op.alternative is not None else [])
+
+
+def open_low_word(case, op, versions):
+    """Give a LO read the windows of all runs, and return each run's choices among them."""
+    options = [read_options(other) for other in versions]
+    values = []
+    for value in sum(options, []):
+        if value not in values:
+            values.append(value)
+    if len(values) > 2:
+        raise dm.ScheduleError("%s: LO read at %d returns %d windows by landing" % (case.name, op.cycle, len(values)))
+    if len(values) == 2:
+        op.alternative = values[1]
+        op.slot = op.dynamic[1]
+    return [[values.index(value) for value in run] for run in options]
+
+
+def open_high_word(case, op, versions, choices):
+    """Pair a HI read with the window that the LO read before it returned in each run."""
+    halves = {}
+    for index, options in enumerate([read_options(other) for other in versions]):
+        for option, choice in enumerate(choices[index] if choices else [0] * len(options)):
+            halves.setdefault(choice, set()).add(options[min(option, len(options) - 1)])
+    if len(halves) == 2 and all(len(values) == 1 for values in halves.values()):
+        first, second = halves[0].pop(), halves[1].pop()
+        op.rdata = first
+        op.alternative = second if second != first else None
+        op.paired = op.alternative is not None
+    elif len(halves) == 1 and len(halves[0]) <= 2:
+        values = sorted(halves[0], key=lambda value: value != op.rdata)
+        op.alternative = values[1] if len(values) == 2 else None
+        op.paired = False
+    else:
+        raise dm.ScheduleError("%s: HI read at %d does not follow the window of its LO read by landing"
+                               % (case.name, op.cycle))
+    if op.alternative is not None:
+        op.slot = op.dynamic[1]
+
+
+def check_landings(case, model, operations):
+    """The runs cover a landing only if at most one window can close within its reach."""
+    for op in operations:
+        if not op.landings or op.bresp != dm.OKAY:
+            continue
+        k = dm.REGISTER_MAP[op.address & 0xFFC][1]
+        low, high = op.landings
+        closes = [time for time, _, _ in model.monitor_history[k][1:]
+                  if time not in model.monitor_clears[k] and low <= time < high]
+        if len(closes) > 1:
+            raise dm.ScheduleError("%s: windows of monitor %d close at %s, within the reach of one MON_WINDOW write"
+                                   % (case.name, k, closes))
 
 # ------------------------------------------------------------------------------
 # Case files

@@ -242,6 +242,68 @@ def test_holding_register_survives_core_reset():
     assert (low.rdata, high.rdata, later.rdata) == (103 * 103, 4 << 16, 0)
 
 # ------------------------------------------------------------------------------
+# Monitor stops within reach of a sample
+# ------------------------------------------------------------------------------
+
+def stop_system(counted):
+    """Monitor 0 with W = 3, one window closed and then counted samples before the sample at the stop.
+
+    Returns the system, the pin cycle of the sample at the stop, and each
+    sample's power by pin cycle.
+    """
+    operations, resets = enabled_system(20)
+    operations.append(dm.Operation(44, "write", dm.address_mon_window(0), 3))
+    start = 20 + dm.AXI_EFFECT_MAX + dm.ENABLE_INIT_TX + 10
+    receive = [(0, start + 36 * n, dm.pack((100 + n, 0))) for n in range(12)]
+    powers = {start + 36 * n + dm.RX2OUT: (100 + n) ** 2 for n in range(12)}
+    target = start + 36 * (3 + counted) + dm.RX2OUT
+    return operations, resets, receive, target, powers
+
+
+def mon_window_write(served, window):
+    return dm.Operation(served - 2, "write", dm.address_mon_window(0), window,
+                        landings=(served + 1 - dm.MONITOR_LAG, served + dm.AXI_EFFECT_MAX + 2))
+
+
+def closes_after(model, cycle):
+    return [(time, result) for time, result, _ in model.monitor_history[0][1:] if time > cycle]
+
+
+def test_stop_and_restart_around_one_sample():
+    operations, resets, receive, target, powers = stop_system(counted=1)
+    served = target + 10 - 9
+    pair = [mon_window_write(served, 0), mon_window_write(served + 6, 3)]
+    for landing, first in (("early", target), ("late", target + 36), ("long_stop", target + 36)):
+        model = dm.Duskwing(landing)
+        model.run([], receive, operations + pair, resets)
+        window = sum(powers[first + 36 * n] for n in range(3))
+        assert closes_after(model, target - 72)[:1] == [(first + 72, window)], landing
+
+
+def test_sample_taken_before_the_stop_closes_its_window():
+    operations, resets, receive, target, powers = stop_system(counted=2)
+    stop = [mon_window_write(target + 10 - 20, 0)]
+    for landing, closed in (("early", False), ("late", True)):
+        model = dm.Duskwing(landing)
+        model.run([], receive, operations + stop, resets)
+        window = sum(powers[target - 36 * n] for n in range(3))
+        assert closes_after(model, target - 36) == ([(target, window)] if closed else []), landing
+
+
+def test_axi_reset_stop_outlasts_an_earlier_window():
+    operations, resets = enabled_system(20)
+    served = 1000
+    operations.append(mon_window_write(served, 2))
+    resets.append(("axi", served + 1, served + 1 + dm.RESET_MIN_AXI))
+    operations.append(dm.Operation(served + 40, "write", dm.ADDRESS_CONTROL, 0x1E))
+    start = served + 40 + dm.AXI_EFFECT_MAX + dm.ENABLE_INIT_RX + 10
+    receive = [(0, start + 36 * n, dm.pack((100 + n, 0))) for n in range(6)]
+    for landing in dm.LANDING_RUNS:
+        model = dm.Duskwing(landing)
+        model.run([], receive, list(operations), resets)
+        assert len(model.outputs[0]) == 6 and closes_after(model, served) == [], landing
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
