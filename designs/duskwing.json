@@ -47,7 +47,8 @@
       "+test=config",
       "+test=delay",
       "+test=window_count",
-      "+test=reset_edges"
+      "+test=reset_edges",
+      "+test=cancel_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1383,9 +1383,69 @@ def check_reset_edges(case, model):
             raise dm.ScheduleError("%s: tx sample at %d is ignored by the model" % (case.name, item[1]))
 
 
+# ------------------------------------------------------------------------------
+# Cancelled samples cut off by a core reset
+# ------------------------------------------------------------------------------
+
+# A receive sample this many cycles before rst_core_n falls has its cancelled
+# sample in the slice's output register in the reset's third or fourth cycle,
+# once the reset has reached the top's registers.
+CUT_LEADS           = (45, 46)
+CUT_ROUNDS          = 8
+
+
+def case_cancel_reset():
+    case = Case("cancel_reset", 1818, "minimum core resets 45 and 46 cycles after a receive sample "
+                "of each slice, both clk_axi phases")
+    case.checks.append(check_cancel_reset)
+    case.cuts = []
+    cycle = case.configure(FIRST_OP_CYCLE, coarse=3, fine=17, slices=standard_slices(steps=SWEEP_STEPS),
+                           windows={0: 5, 1: 3, 2: 4, 3: 6})
+    reference_ready, slices_ready = case.enable(cycle)
+    for link in range(4):
+        case.channel(link, 0, leakage_taps(case.rng))
+
+    # Every four rounds give each slice both leads in both phases of the fall.
+    # Each slice's receive grid is set afresh after a release.
+    since = slices_ready
+    fall = reference_ready + 20 * dm.RX_SPACING
+    for round_index in range(CUT_ROUNDS):
+        fall += case.rng.randrange(dm.RX_SPACING)
+        fall += (fall ^ (round_index >> 1)) & 1
+        for link in range(4):
+            lead = CUT_LEADS[(round_index + link) & 1]
+            case.rx_phases[link] = (fall - lead) % dm.RX_SPACING
+            case.rx(link, since, fall)
+            case.rx_pin(link, fall - lead)
+            case.cuts.append((link, fall - lead, fall))
+        since = case.core_reset(fall)
+        fall = since + dm.CORE_INIT_TX + 8 * dm.RX_SPACING
+
+    stop = since + dm.CORE_INIT_TX + 40 * dm.RX_SPACING
+    case.tx(reference_ready, stop, gaussian_word(6000))
+    for link in range(4):
+        case.rx(link, since, stop)
+        case.monitor_read(link, stop - 20 * dm.RX_SPACING)
+    return case
+
+
+def check_cancel_reset(case, model):
+    """Each cut sample is taken by its slice, and its cancelled sample is lost in the reset."""
+    covered = set()
+    for link, cycle, fall in case.cuts:
+        frames = {frame for frame, _, _, _ in model.trace["frames"][link]}
+        sent = {time for time, _ in model.outputs[link]}
+        if cycle not in frames or cycle + dm.RX2OUT in sent:
+            raise dm.ScheduleError("%s: rx%d sample at %d is %s by the model" % (
+                case.name, link, cycle, "sent" if cycle in frames else "not taken"))
+        covered.add((link, fall - cycle, fall & 1))
+    if len(covered) != 4 * len(CUT_LEADS) * 2:
+        raise dm.ScheduleError("%s: %d of %d slice, lead and phase points covered"
+                               % (case.name, len(covered), 4 * len(CUT_LEADS) * 2))
+
 CASES = (case_workload, case_core_reset, case_axi_reset, case_both_resets, case_full_scale,
          case_monitor, case_registers, case_config, case_delay, case_reset_sweep, case_window_count,
-         case_reset_edges)
+         case_reset_edges, case_cancel_reset)
 
 # ------------------------------------------------------------------------------
 # Main
