@@ -48,7 +48,8 @@
       "+test=delay",
       "+test=window_count",
       "+test=reset_edges",
-      "+test=cancel_reset"
+      "+test=cancel_reset",
+      "+test=stop_restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1443,9 +1443,158 @@ def check_cancel_reset(case, model):
         raise dm.ScheduleError("%s: %d of %d slice, lead and phase points covered"
                                % (case.name, len(covered), 4 * len(CUT_LEADS) * 2))
 
+# ------------------------------------------------------------------------------
+# Monitor stopped and restarted within reach of a sample
+# ------------------------------------------------------------------------------
+
+# The bench holds axi_bready low by a fixed 16-bit sequence, stepped on every
+# clk_axi edge outside an AXI reset, and never for more than STALL_LIMIT edges.
+STALL_SEED          = 0xACE1
+STALL_LIMIT         = 3
+
+# A transfer offered at once in cycle n, with the slave idle, is taken on the
+# edge that ends cycle n and served on the edge that ends cycle n + 2.
+PROMPT_SERVE        = 2
+
+# A sample commits on the edge 11 cycles after it is at the pin. The stop is
+# served at each offset from -34 to 1 from the commit of the sample after the
+# counted one. Over that range the stop cannot reach the monitor before the
+# counted sample, and no window can close twice within one write's reach.
+COMMIT_LAG          = 11
+STOP_OFFSETS        = range(-34, 2)
+STOP_WINDOW         = 3
+
+
+def response_taken(case, cycle):
+    """The cycle whose ending edge takes the response of a write offered at once in cycle."""
+    sequence = STALL_SEED
+    stalls = 0
+    step = 0
+    while True:
+        if not any(domain == "axi" and low <= step < high for domain, low, high in case.resets):
+            feedback = (sequence >> 15) ^ (sequence >> 13) ^ (sequence >> 12) ^ (sequence >> 10)
+            sequence = ((sequence << 1) | (feedback & 1)) & 0xFFFF
+            ready = sequence & 3 != 0 or stalls >= STALL_LIMIT
+            stalls = 0 if ready else stalls + 1
+            if ready and step >= cycle + 2 * PROMPT_SERVE:
+                return step
+        step += 2
+
+
+def window_pair(case, cycle, link, first, second):
+    """MON_WINDOW k written twice back to back, the second offered once the first's response is taken.
+
+    Both writes are offered at once, so the bench expects each to be taken on
+    its first edge. Returns the cycles whose ending edges serve them.
+    """
+    follow = response_taken(case, cycle) + 2
+    for offered, window in ((cycle, first), (follow, second)):
+        served = offered + PROMPT_SERVE
+        case.write(offered, dm.address_mon_window(link), window, prompt=True,
+                   landings=(served + 1 - dm.MONITOR_LAG, served + dm.AXI_EFFECT_MAX + 2))
+    return cycle + PROMPT_SERVE, follow + PROMPT_SERVE
+
+
+def fixed_power(groups):
+    """Receive words of random signs and of the magnitudes given for their cycles."""
+    def source(rng, cycle):
+        level_i, level_q = groups[cycle]
+        return dm.pack((rng.choice((-1, 1)) * level_i, rng.choice((-1, 1)) * level_q))
+    return source
+
+
+def power_of(levels):
+    return levels[0] * levels[0] + levels[1] * levels[1]
+
+
+def case_stop_restart():
+    case = Case("stop_restart", 1919, "MON_WINDOW 0 and 3 back to back at each offset from the commit "
+                "of a sample, one sample counted")
+    case.checks.append(check_stop_restart)
+    case.stop_tests = []
+    cycle = case.configure(FIRST_OP_CYCLE, slices=standard_slices())
+    _, slices_ready = case.enable(cycle, reference=False, adapt=0)
+    cycle = slices_ready + 100
+
+    # With the reference off and the taps at 0 each cancelled sample is its
+    # receive word. One link at a time runs three windows: one closed before
+    # the test, the window in progress with one sample counted, and the first
+    # after the restart. Its monitor is stopped again after the reads. From
+    # offset -1 on the stop may also close the window in progress, which
+    # leaves WINDOWS open by one, so those offsets take each link's last test.
+    offsets = list(STOP_OFFSETS)
+    case.rng.shuffle(offsets)
+    offsets.sort(key=lambda offset: offset >= -1)
+    groups = {}
+    for index, offset in enumerate(offsets):
+        link = index % 4
+        start = case.write(cycle, dm.address_mon_window(link), STOP_WINDOW) - OP_SPACING
+        target = start + dm.AXI_EFFECT_MAX + dm.MONITOR_LAG + 1 + (STOP_WINDOW + 1) * dm.RX_SPACING
+        target += case.rng.randrange(dm.RX_SPACING)
+        target += (target ^ offset) & 1
+
+        # The stop is served on the edge that ends cycle served, offset cycles
+        # from the commit edge of the sample at the pin in cycle target. Both
+        # move on until the bench takes the stop's response at once.
+        served = target + COMMIT_LAG + offset - 1
+        while response_taken(case, served - PROMPT_SERVE) != served + 2:
+            served += 2
+            target += 2
+
+        levels = [(case.rng.randrange(2000, 9000), case.rng.randrange(2000, 9000)) for _ in range(3)]
+        first = target - (STOP_WINDOW + 1) * dm.RX_SPACING
+        last = target + (STOP_WINDOW + 1) * dm.RX_SPACING
+        for pin in range(first, last + 1, dm.RX_SPACING):
+            groups[pin - dm.RX2OUT] = levels[0 if pin < target - dm.RX_SPACING else 1 if pin < target else 2]
+        case.rx_phases[link] = (first - dm.RX2OUT) % dm.RX_SPACING
+        case.rx(link, first - dm.RX2OUT, last - dm.RX2OUT + 1, source=fixed_power(groups))
+
+        stop, restart = window_pair(case, served - PROMPT_SERVE, link, 0, STOP_WINDOW)
+
+        # The last window before the restart, read just before the first after
+        # it can close, then that window once the samples have ended
+        follow = case.read(target + 2 * dm.RX_SPACING - dm.AXI_EFFECT_MAX - 2, dm.address_mon_lo(link),
+                           either=True)
+        case.read(follow, dm.address_mon_hi(link))
+        follow = case.read(last + dm.MONITOR_LAG + 2, dm.address_mon_lo(link))
+        restarted = case.operations[-1]
+        follow = case.read(follow, dm.address_mon_hi(link))
+        cycle = case.write(follow, dm.address_mon_window(link), 0)
+        case.stop_tests.append({"link": link, "offset": offset, "first": first, "target": target,
+                                "last": last, "served": (stop, restart), "restarted": restarted,
+                                "powers": [power_of(level) for level in levels]})
+    return case
+
+
+def check_stop_restart(case, model):
+    """Each run against the stop of the interface: no window closes on the stop, one after the restart."""
+    covered = set()
+    for test in case.stop_tests:
+        link, target = test["link"], test["target"]
+        before, counted, after = test["powers"]
+        if test["served"][1] - test["served"][0] != 6:
+            raise dm.ScheduleError("%s: MON_WINDOW %d writes served %d cycles apart"
+                                   % (case.name, link, test["served"][1] - test["served"][0]))
+        for name, run in sorted(case.landing_models.items()):
+            closes = [(time, result) for time, result, _ in run.monitor_history[link][1:]
+                      if test["first"] <= time <= test["last"]]
+            late = [(time, result) for time, result in closes if time > target + dm.RX_SPACING]
+            stopped = [item for item in closes[1:] if item not in late]
+            allowed = [(target + dm.RX_SPACING, counted + 2 * after)] if test["offset"] >= -1 else []
+            if closes[:1] != [(test["first"] + 2 * dm.RX_SPACING, 3 * before)] \
+                    or len(late) != 1 or late[0][1] != 3 * after or any(item not in allowed for item in stopped):
+                raise dm.ScheduleError("%s: link %d stopped at offset %d, %s run: windows %s"
+                                       % (case.name, link, test["offset"], name, closes))
+        if test["restarted"].rdata != 3 * after:
+            raise dm.ScheduleError("%s: link %d reads %d after the restart" % (case.name, link, test["after"].rdata))
+        covered.add(test["offset"])
+    if covered != set(STOP_OFFSETS):
+        raise dm.ScheduleError("%s: offsets %s not covered" % (case.name, sorted(set(STOP_OFFSETS) - covered)))
+
+
 CASES = (case_workload, case_core_reset, case_axi_reset, case_both_resets, case_full_scale,
          case_monitor, case_registers, case_config, case_delay, case_reset_sweep, case_window_count,
-         case_reset_edges, case_cancel_reset)
+         case_reset_edges, case_cancel_reset, case_stop_restart)
 
 # ------------------------------------------------------------------------------
 # Main
