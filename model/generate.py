@@ -410,9 +410,11 @@ def simulate(case):
 def merge_landings(case, model, words):
     """Run the model at the other ends of the MON_WINDOW landings, and open the reads that differ.
 
-    A LO read may return one of two windows, and each HI read after it must
-    then return the half of the same window. Any other read must agree in
-    every run.
+    The first read of a monitor that differs after a landing may return
+    either value. Each later read of that monitor that follows the same runs
+    must then come from the same run, until a read splits the runs another
+    way or the monitor's window is written with a landing again. Any other
+    read must agree in every run.
     """
     counts = dict(dm.RANGE_EVENTS)
     runs = [(model, case.operations)]
@@ -431,63 +433,69 @@ def merge_landings(case, model, words):
         check_landings(case, other, operations)
     case.landing_models = {other.landing: other for other, _ in runs}
 
-    choices = {}
+    groups = {}
     for i in sorted(range(len(case.operations)), key=lambda i: case.operations[i].cycle):
         op = case.operations[i]
         versions = [operations[i] for _, operations in runs]
         if any((other.bresp, other.rresp) != (op.bresp, op.rresp) for other in versions):
             raise dm.ScheduleError("%s: transfer at %d answers differently by landing" % (case.name, op.cycle))
+        if op.landings:
+            groups.pop(dm.REGISTER_MAP[op.address & 0xFFC][1], None)
         if not op.rmask:
             continue
-        name, link = op.dynamic if op.dynamic else (None, None)
-        if name == "MON_POWER_LO":
-            choices[link] = open_low_word(case, op, versions)
-        elif name == "MON_POWER_HI":
-            open_high_word(case, op, versions, choices.get(link))
+        link = read_link(case, op, versions)
+        if link is not None:
+            groups[link] = open_read(case, op, versions, groups.get(link), link)
         elif len({(other.rdata, other.alternative) for other in versions}) > 1:
             raise dm.ScheduleError("%s: read of %03x at %d depends on the landing"
                                    % (case.name, op.address, op.cycle))
+
+
+def read_link(case, op, versions):
+    """The monitor whose landing a read may follow, or None for a read that must agree in every run."""
+    if op.dynamic is not None and op.dynamic[0] in ("MON_POWER_LO", "MON_POWER_HI"):
+        return op.dynamic[1]
+    return None
 
 
 def read_options(op):
     return [op.rdata] + ([op.alternative] if op.alternative is not None else [])
 
 
-def open_low_word(case, op, versions):
-    """Give a LO read the windows of all runs, and return each run's choices among them."""
+def open_read(case, op, versions, group, link):
+    """Pair a read with the runs' split of its monitor, or split them anew, and return the split.
+
+    A split gives each run the choice of each of its values, 0 for the
+    expected value and 1 for the alternative.
+    """
     options = [read_options(other) for other in versions]
+    if group is not None and all(len(values) in (1, len(choices)) for values, choices in zip(options, group)):
+        halves = {}
+        for values, choices in zip(options, group):
+            for position, choice in enumerate(choices):
+                halves.setdefault(choice, set()).add(values[min(position, len(values) - 1)])
+        if all(len(values) == 1 for values in halves.values()):
+            first = halves[0].pop()
+            second = halves.pop(1, {first}).pop()
+            op.rdata = first
+            op.alternative = second if second != first else None
+            op.paired = op.alternative is not None
+            op.slot = link if op.paired else op.slot
+            return group
+
     values = []
     for value in sum(options, []):
         if value not in values:
             values.append(value)
     if len(values) > 2:
-        raise dm.ScheduleError("%s: LO read at %d returns %d windows by landing" % (case.name, op.cycle, len(values)))
-    if len(values) == 2:
-        op.alternative = values[1]
-        op.slot = op.dynamic[1]
+        raise dm.ScheduleError("%s: read of %03x at %d returns %d values by landing"
+                               % (case.name, op.address, op.cycle, len(values)))
+    if len(values) == 1:
+        return group
+    op.alternative = values[1]
+    op.paired = False
+    op.slot = link
     return [[values.index(value) for value in run] for run in options]
-
-
-def open_high_word(case, op, versions, choices):
-    """Pair a HI read with the window that the LO read before it returned in each run."""
-    halves = {}
-    for index, options in enumerate([read_options(other) for other in versions]):
-        for option, choice in enumerate(choices[index] if choices else [0] * len(options)):
-            halves.setdefault(choice, set()).add(options[min(option, len(options) - 1)])
-    if len(halves) == 2 and all(len(values) == 1 for values in halves.values()):
-        first, second = halves[0].pop(), halves[1].pop()
-        op.rdata = first
-        op.alternative = second if second != first else None
-        op.paired = op.alternative is not None
-    elif len(halves) == 1 and len(halves[0]) <= 2:
-        values = sorted(halves[0], key=lambda value: value != op.rdata)
-        op.alternative = values[1] if len(values) == 2 else None
-        op.paired = False
-    else:
-        raise dm.ScheduleError("%s: HI read at %d does not follow the window of its LO read by landing"
-                               % (case.name, op.cycle))
-    if op.alternative is not None:
-        op.slot = op.dynamic[1]
 
 
 def check_landings(case, model, operations):
@@ -1520,11 +1528,12 @@ def case_stop_restart():
     # receive word. One link at a time runs three windows: one closed before
     # the test, the window in progress with one sample counted, and the first
     # after the restart. Its monitor is stopped again after the reads. From
-    # offset -1 on the stop may also close the window in progress, which
-    # leaves WINDOWS open by one, so those offsets take each link's last test.
+    # offset 1 on the stop may land after the next sample too and close the
+    # window in progress, which leaves WINDOWS open by one, so such an offset
+    # takes its link's last test.
     offsets = list(STOP_OFFSETS)
     case.rng.shuffle(offsets)
-    offsets.sort(key=lambda offset: offset >= -1)
+    offsets.sort(key=lambda offset: offset > 0)
     groups = {}
     for index, offset in enumerate(offsets):
         link = index % 4
@@ -1580,7 +1589,7 @@ def check_stop_restart(case, model):
                       if test["first"] <= time <= test["last"]]
             late = [(time, result) for time, result in closes if time > target + dm.RX_SPACING]
             stopped = [item for item in closes[1:] if item not in late]
-            allowed = [(target + dm.RX_SPACING, counted + 2 * after)] if test["offset"] >= -1 else []
+            allowed = [(target + dm.RX_SPACING, counted + 2 * after)] if test["offset"] > 0 else []
             if closes[:1] != [(test["first"] + 2 * dm.RX_SPACING, 3 * before)] \
                     or len(late) != 1 or late[0][1] != 3 * after or any(item not in allowed for item in stopped):
                 raise dm.ScheduleError("%s: link %d stopped at offset %d, %s run: windows %s"
