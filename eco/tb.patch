@@ -1,11 +1,12 @@
 diff --git a/designs/duskwing.json b/designs/duskwing.json
-index 0a2db28..dc1b88a 100644
+index 381805a..8c5286e 100644
 --- a/designs/duskwing.json
 +++ b/designs/duskwing.json
-@@ -38,16 +38,16 @@
+@@ -37,19 +37,17 @@
+     ],
      "plusargs": [
        "+test=workload",
-       "+test=core_reset",
+-      "+test=core_reset",
 -      "+test=axi_reset",
 -      "+test=both_resets",
 -      "+test=reset_sweep",
@@ -14,17 +15,19 @@ index 0a2db28..dc1b88a 100644
 -      "+test=registers",
 -      "+test=config",
 -      "+test=delay",
++      "+test=core_reset +then=cancel_reset",
 +      "+test=axi_reset +then=both_resets",
 +      "+test=registers +then=reset_sweep",
 +      "+test=full_scale +then=delay",
 +      "+test=config +then=monitor",
        "+test=window_count",
--      "+test=reset_edges"
-+      "+test=reset_edges",
+       "+test=reset_edges",
+-      "+test=cancel_reset",
+-      "+test=stop_restart"
 +      "+test=flags_reset",
 +      "+test=flags_missed",
 +      "+test=flags_edges",
-+      "+test=window_stop"
++      "+test=window_stop +then=stop_restart"
      ]
    },
    "spec": "doc/interface.rst",
