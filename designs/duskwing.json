@@ -47,9 +47,7 @@
       "+test=config",
       "+test=delay",
       "+test=window_count",
-      "+test=reset_edges",
-      "+test=cancel_reset",
-      "+test=stop_restart"
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,8 +1,8 @@
 diff --git a/designs/duskwing.json b/designs/duskwing.json
-index 381805a..8c5286e 100644
+index 0a2db28..8c5286e 100644
 --- a/designs/duskwing.json
 +++ b/designs/duskwing.json
-@@ -37,19 +37,17 @@
+@@ -37,17 +37,17 @@
      ],
      "plusargs": [
        "+test=workload",
@@ -21,9 +21,8 @@ index 381805a..8c5286e 100644
 +      "+test=full_scale +then=delay",
 +      "+test=config +then=monitor",
        "+test=window_count",
-       "+test=reset_edges",
--      "+test=cancel_reset",
--      "+test=stop_restart"
+-      "+test=reset_edges"
++      "+test=reset_edges",
 +      "+test=flags_reset",
 +      "+test=flags_missed",
 +      "+test=flags_edges",

@@ -11,6 +11,19 @@ odb   = "build/duskwing/6_final.odb"
 gds   = "build/duskwing/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Runs beyond the design's twelve
+# ------------------------------------------------------------------------------
+
+# The command takes twelve runs of a bench at most, and the locked testbench
+# takes one case a run, so the cases of the cancelled data in a core reset
+# and of a monitor stop followed at once by a new window run as a second
+# bench of the same testbench.
+[[extra_bench]]
+top      = "duskwing_tb"
+files    = ["tb/duskwing_tb.sv"]
+plusargs = ["+test=cancel_reset", "+test=stop_restart"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
