@@ -484,10 +484,9 @@ cancelled sample at the pin to its monitor sum         at most 12
 REF_EN write response to the first accepted tx sample  1 + 1 + 1 + 256 - 1 = 258
 ====================================================== =========================
 
-The testbench keeps samples and reads clear of these windows. Both resets
-together act as each alone, with the slave accepting its first transfer after
-its own synchronizer. The window flags are cleared on every ``clk_axi`` edge
-on which either reset clears them. After both resets MON_FLAGS reads 0, and a
+Both resets together act as each alone, with the slave accepting its first
+transfer after its own synchronizer. The window flags are cleared on every
+``clk_axi`` edge on which either reset clears them. After both resets MON_FLAGS reads 0, and a
 flag is set only by a window that closes after the core reset and is seen
 after R (section 6.2).
 
