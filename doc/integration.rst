@@ -230,7 +230,7 @@ Partition       Mode    Clock       Inside (ps)  Outside (ps)  Ports
 =============== ======= =========== ============ ============= ====================
 reference_path  func    clk_core    200          704.22        all but clk, scan_en
 canceller_slice func    clk_core    200          704.22        all but clk, scan_en
-both            shift   clk_shift   5000         5000          all but clk, scan_en
+both            shift   clk_shift   5000         5000          all but clk
 =============== ======= =========== ============ ============= ====================
 
 A partition's insertion delay is the mean clock arrival at its registers from

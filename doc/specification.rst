@@ -361,4 +361,7 @@ The design has full scan with clock gating. Each partition has four chains
 registers into four chains at its pins. scan_en drives the scan flops' select
 and the clock gates' test enables. test_mode is static in test and bypasses
 the reset synchronizers. Scan shift runs at 100 MHz on the functional clock
-port.
+port. The shift mode times scan_en from its input delay to every SE pin,
+with no case analysis on it, so the paths of a capture cycle at the shift
+clock are timed in that mode too, at SS and FF. The functional mode holds
+scan_en at 0.
