@@ -100,6 +100,15 @@ module canceller_slice_compare_tb;
         compare_port("scan_out",     32'(release_scan_out),     32'(current_scan_out));
     endfunction
 
+    // Output rules of the current partition
+    function automatic void check_rules();
+        if (!mismatch && !current_cancel_valid && current_cancel_data != 32'd0) begin
+            $display("MISMATCH cycle %0d port cancel_data rule \"cancel_data is 0 whenever cancel_valid is low\" current 0x%0h",
+                     cycle, current_cancel_data);
+            mismatch = 1'b1;
+        end
+    endfunction
+
     // ========================================================================
     // Schedule
     // ========================================================================
@@ -250,6 +259,7 @@ module canceller_slice_compare_tb;
             @(negedge clk);
             cycle = cycle + 1;
             if (comparing) begin
+                check_rules();
                 compare_ports();
                 compared       = compared + 1;
                 valid_cycles   = valid_cycles + 64'(release_cancel_valid);

@@ -81,11 +81,26 @@ module reference_path_compare_tb;
         end
     endfunction
 
+    // Release 1.2 can leave a sample on ref_data with ref_valid low on the
+    // edge on which a core reset clears the valid, where the current
+    // partition holds it at 0. Its data is therefore compared as 0 while its
+    // valid is low, and check_rules holds the current data to that.
     function automatic void compare_ports();
+        logic [31:0] masked_release_data;
+        masked_release_data = release_ref_valid ? release_ref_data : 32'd0;
         compare_port("ref_valid",    32'(release_ref_valid),    32'(current_ref_valid));
-        compare_port("ref_data",     release_ref_data,          current_ref_data);
+        compare_port("ref_data",     masked_release_data,       current_ref_data);
         compare_port("stat_running", 32'(release_stat_running), 32'(current_stat_running));
         compare_port("scan_out",     32'(release_scan_out),     32'(current_scan_out));
+    endfunction
+
+    // Output rules of the current partition
+    function automatic void check_rules();
+        if (!mismatch && !current_ref_valid && current_ref_data != 32'd0) begin
+            $display("MISMATCH cycle %0d port ref_data rule \"ref_data is 0 whenever ref_valid is low\" current 0x%0h",
+                     cycle, current_ref_data);
+            mismatch = 1'b1;
+        end
     endfunction
 
     // ========================================================================
@@ -217,7 +232,11 @@ module reference_path_compare_tb;
         while (cycle < run_cycles && !mismatch) begin
             @(negedge clk);
             cycle = cycle + 1;
+            // The rules go first, so that a sample on ref_data with its
+            // valid low is reported as a broken rule and not as a
+            // difference from release 1.2's masked data.
             if (comparing) begin
+                check_rules();
                 compare_ports();
                 compared       = compared + 1;
                 valid_cycles   = valid_cycles + 64'(release_ref_valid);
