@@ -19,6 +19,16 @@ Both copies use the macro models of rtl/macro_models and the kit clock gate
 model of the four-state check, so that a clock_gate instance simulates as
 the cell does. A pin added to or resized in either copy fails the build.
 
+Each bench also holds the current partition's data output to 0 in every
+cycle in which its valid is low (ref_data with ref_valid, cancel_data with
+cancel_valid), the rule that the Duskwing specification, section 2, gives
+for ref_data. A cycle that breaks it fails the run as a mismatch whose line
+names the rule, and the rule is checked before the ports are compared.
+Release 1.2's reference partition can leave a sample on ref_data for one
+cycle with ref_valid low, when a sample is due on the edge on which a core
+reset clears ref_valid. Its ref_data is therefore compared as 0 while its
+ref_valid is low, and every other port is compared as it is.
+
 The inputs of both partitions are driven as given in the following table.
 
 =================================== ===========================================
@@ -56,11 +66,12 @@ runs too, which the register file never does (Duskwing interface, section
 ===============================================================================
 
 With --x-initial unique, every register and memory word of each copy
-starts from its own random value, so the ports are compared from the end
-of the first reset on. A run stops at its first mismatch, which is then run
-again with the same stimulus from every register of both copies at 0, and
-at 1. A mismatch that both reruns repeat in the same cycle and port is
-reported as a function change, any other as a difference of power-up values.
+starts from its own random value, so the ports are compared and the data
+rule is checked from the end of the first reset on. A run stops at its
+first mismatch, which is then run again with the same stimulus from every
+register of both copies at 0, and at 1. A mismatch that both reruns repeat
+in the same cycle and port is reported as a function change, any other as a
+difference of power-up values.
 
 3 Results
 ===============================================================================
@@ -71,7 +82,8 @@ Its results in both profiles on a tree whose partition RTL is release
 1.2's, and
 those of ``make rtl-compare-cases`` are given in the following table. Each
 bench builds in about 6 s, and both partitions run in about 35 s on four
-cores.
+cores. These runs and those of section 3.1 were made before the data rule
+was checked, and the runs with it are given in section 3.2.
 
 =============== =============== =========== ==================== ===============
 Case            Partition       Cycles      Result               One core (s)
@@ -125,6 +137,43 @@ specified static while its enable is set (Duskwing specification, section
 2), as the register file keeps them (Duskwing interface, section 4.1), so
 the check runs the protected profile and the free profile's miss stands as
 that input rule.
+
+3.2 Data rule
+-------------------------------------------------------------------------------
+
+Commit 5543657 made ref_data load under ref_valid's own condition, reset
+included, so that the sample of section 1 is no longer left on ref_data. The
+case reset_edge_data takes reset_n out of that condition again and must fail
+by the rule. The runs with the rule and the masked ref_data, at commit
+f0e65df in the protected profile, are given in the following table.
+
+=============== =============== =========== ==================== ===============
+Case            Partition       Cycles      Result               One core (s)
+=============== =============== =========== ==================== ===============
+tree            reference_path  15,999,819  PASS                 44
+tree            canceller_slice 15,999,827  PASS                 48
+5543657^        reference_path  1,163,190   rule, 8 of 8         n/a
+release 1.2     reference_path  1,163,190   rule, 8 of 8         n/a
+release 1.2     canceller_slice 15,999,827  PASS                 46
+reset_edge_data reference_path  1,163,190   rule, 8 of 8         n/a
+skipped_window  reference_path  226,350     mismatch, 8 of 8     n/a
+skipped_receive canceller_slice 363,445     mismatch, 8 of 8     n/a
+=============== =============== =========== ==================== ===============
+
+5543657^ is the tree with the reference RTL of the commit before 5543657,
+and release 1.2 the tree with both partitions' RTL of b96aee5. Every failing
+run is a function change. reset_edge_data, 5543657^ and release 1.2 break
+the rule in the same runs and cycles, first in seed 1 at cycle 1131 with
+0x120001 on ref_data, as they hold the same ref_data register. The other
+two cases fail by their port against release 1.2, as before. In both
+profiles the tree's slice keeps the rule over 31,999,654 cycles, and the
+reference partition fails only the free profile's runs, as in section 3.1.
+A slice that loads cancel_data with the residual in every cycle of its
+enable was run once and not kept, and it broke the rule in 8 of 8 runs.
+
+Three runs of the slice each way took 41 to 47 s on one core with the
+bench before the rule and 46 to 52 s with it, on a machine loaded by other
+jobs, so the rule's cost lies within the spread.
 
 4 Limits
 ===============================================================================
