@@ -46,14 +46,19 @@ set_load 5 [all_outputs]
 # Port budgets
 # =============================================================================
 
-# Half of the shift period is left outside at every port
+# Half of the shift period is left outside at every port. Inputs that the
+# top drives from a register come no earlier than 20 ps after the mean
+# clock arrival, as in the functional mode; scan_en comes from the block's
+# pin through the top's buffers, with no share.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_shift]
 set budget  5000
+set earliest 20
 
 # Scan chain ends and enable
 set_input_delay  {*}$outside -max $budget [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0       [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0       [get_ports scan_en]
+set_input_delay  {*}$outside -min $earliest [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0       [get_ports {scan_out[*]}]
 
@@ -62,6 +67,6 @@ set_output_delay {*}$outside -min 0       [get_ports {scan_out[*]}]
 set functional_inputs  [get_ports {ref_valid ref_data[*] rx_valid rx_data[*] cfg_* rst_n}]
 set functional_outputs [get_ports {cancel_valid cancel_data[*] stat_running}]
 set_input_delay  {*}$outside -max $budget $functional_inputs
-set_input_delay  {*}$outside -min 0       $functional_inputs
+set_input_delay  {*}$outside -min $earliest $functional_inputs
 set_output_delay {*}$outside -max $budget $functional_outputs
 set_output_delay {*}$outside -min 0       $functional_outputs

@@ -222,8 +222,12 @@ empty build at commit b96aee5.
 
 Each partition keeps 200 ps of each 904.22 ps cycle at every port, and the
 top owns the remaining 704.22 ps. Both are counted from the mean clock
-arrival at the partition's registers. The budgets of each mode are given in
-the following table.
+arrival at the partition's registers. For hold, every input but scan_en
+changes no earlier than 20 ps after that mean (the earliest input delay of
+the partition's constraints), so the top holds that share of each
+partition input's hold requirement and the partition the rest; the
+partition's timing views carry the whole requirement from a zero input
+delay. The budgets of each mode are given in the following table.
 
 =============== ======= =========== ============ ============= ====================
 Partition       Mode    Clock       Inside (ps)  Outside (ps)  Ports

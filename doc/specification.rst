@@ -350,8 +350,16 @@ partition port      704.22       200           clk_core
 The inside figure is the period less the outside delay, as the constraints
 set it. The 27 ps setup uncertainty is not taken off, so the logic inside
 has 27 ps less than the figure. A partition keeps at most 200 ps at each
-port and the top owns the rest of the cycle. SLVT cells make up at most 35%
-of the cells of each level, and LVT is unrestricted.
+port and the top owns the rest of the cycle. For hold, the top delivers each
+partition input that it drives from a register no earlier than 20 ps after
+the mean clock arrival at the partition's registers, in both modes and at
+every corner, and the partition holds the rest of its inputs' hold
+requirement itself. scan_en, which comes from the block's pin through the
+top's buffers, has no such share. The 20 ps lie under the 22.9 ps that the
+fastest scan flop takes from clock to output at FF into its least load, and
+the top's hold checks time each partition input against the partition's
+timing view, which carries the whole requirement. SLVT cells make up at
+most 35% of the cells of each level, and LVT is unrestricted.
 
 10 Test
 ===============================================================================

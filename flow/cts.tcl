@@ -230,10 +230,15 @@ if {$balance_gates} {
   }
 
   # Port registers, which a functional port reaches through buffers alone.
-  # The sign-off holds them within 45 ps of their own mean arrival, and the
-  # free tree reaches the configuration registers at the far edge through
-  # long nets, so the earliest port registers' leaves are padded to within
-  # port_spread of the latest.
+  # The sign-off holds them within 45 ps of the mean arrival of all
+  # registers, and the free tree reaches the configuration registers at the
+  # far edge through long nets. Each port register is brought within
+  # port_window of that mean: an early one's leaf is padded, and a late
+  # one's leaf buffer is fed from one level further up its tree, which skips
+  # one buffer. In run P50 the reference partition's configuration registers
+  # at the north edge stood 38 ps after the mean here and 50 ps after it at
+  # sign-off (328.1 against 277.7 ps), since the padding had aimed at the
+  # latest port register, not at the mean.
   proc through_buffers {iterm direction} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -281,34 +286,78 @@ if {$balance_gates} {
     }
   }
 
-  set port_spread 30.0
+  # The buffer that drives a register's clock pin, and the buffer above it;
+  # a clock gate or the clock port above it ends the climb.
+  proc leaf_and_parent {register} {
+    set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
+    if {$leaf eq "NULL"} { return {} }
+    set leaf [$leaf getInst]
+    if {![string match BUFx* [[$leaf getMaster] getName]]} { return {} }
+    set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL"} { return {} }
+    set parent [$parent getInst]
+    if {![string match BUFx* [[$parent getMaster] getName]]} { return {} }
+    return [list $leaf $parent]
+  }
+
+  set port_window 25.0
   for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -placement
+    set all {}
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend all [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      }
+    }
+    set all_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
     set port_arrivals {}
     foreach name [dict keys $port_registers] {
       dict set port_arrivals $name [get_property [get_pins $name/CLK] arrival_max_rise]
     }
-    set port_latest [tcl::mathfunc::max {*}[dict values $port_arrivals]]
     set early {}
+    set late  {}
     dict for {name arrival} $port_arrivals {
-      if {$port_latest - $arrival > $port_spread} {
+      if {$all_mean - $arrival > $port_window} {
         set pin [get_pins $name/CLK]
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      } elseif {$arrival - $all_mean > $port_window} {
+        set pair [leaf_and_parent [$block findInst $name]]
+        if {![llength $pair]} {
+          error "port registers: $name is [format %.1f [expr {$arrival - $all_mean}]] ps late and its leaf has no buffer above it"
+        }
+        dict set late [[lindex $pair 0] getName] $pair
       }
     }
-    puts [format "port registers: round %d, %d registers, %.1f to %.1f ps, %d leaves to pad" $round \
-      [dict size $port_arrivals] [tcl::mathfunc::min {*}[dict values $port_arrivals]] $port_latest [dict size $early]]
-    if {![dict size $early]} break
+    puts [format "port registers: round %d, %d registers, %.1f to %.1f ps, mean of all %.1f ps, %d leaves to pad, %d to lift" \
+      $round [dict size $port_arrivals] [tcl::mathfunc::min {*}[dict values $port_arrivals]] \
+      [tcl::mathfunc::max {*}[dict values $port_arrivals]] $all_mean [dict size $early] [dict size $late]]
+    if {![dict size $early] && ![dict size $late]} break
     set count 0
     dict for {net pins} $early {
       insert_buffer -buffer_cell $pad_cell -net [get_nets $net] -load_pins $pins \
         -buffer_name port_pad_${round}_$count -net_name port_pad_${round}_${count}_net
       incr count
     }
+    dict for {name pair} $late {
+      lassign $pair leaf parent
+      set input [$leaf findITerm A]
+      $input disconnect
+      $input connect [[$parent findITerm A] getNet]
+      puts "port registers: [$leaf getName] lifted above [$parent getName]"
+      # A buffer left without a load goes, with its net
+      set output [[$parent findITerm Y] getNet]
+      if {![llength [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] {$iterm isInputSignal}] 0]]} {
+        puts "port registers: [$parent getName] has no load left and is removed"
+        odb::dbInst_destroy $parent
+        odb::dbNet_destroy $output
+      }
+    }
     detailed_placement
   }
+  # Any register still outside the window is left to the sign-off's port
+  # skew check, which allows 45 ps.
   if {$round > 3} {
-    error "port registers: still more than $port_spread ps apart after three rounds"
+    puts "port registers: still outside $port_window ps of the mean after three rounds"
   }
 }
 

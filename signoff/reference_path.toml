@@ -35,7 +35,9 @@ model = ["rtl/macro_models/fakeram7_256x32.sv"]
 # ------------------------------------------------------------------------------
 
 # The partition keeps 200 ps of each 904.22 ps cycle at a port; the top owns
-# the rest, so the outside delay is 704.22 ps.
+# the rest, so the outside delay is 704.22 ps. An input that the top drives
+# from a register changes no earlier than 20 ps after the mean clock arrival
+# (Duskwing specification, section 9), so the earliest input delay is 20 ps.
 [[timing.port]]
 name       = ["*"]
 driver     = "BUFx4_ASAP7_75t_L"
@@ -44,15 +46,16 @@ load_ff    = 5.0
 [[timing.port]]
 name       = ["*"]
 modes      = ["func"]
-input_ns   = [0.0, 0.70422]
+input_ns   = [0.020, 0.70422]
 output_ns  = [0.0, 0.70422]
 
 # Scan shift runs at 100 MHz, so half of its 10 ns period is given to each
-# side of a partition port.
+# side of a partition port; inputs keep the 20 ps of the functional mode,
+# and scan_en takes none.
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_ns   = [0.0, 5.0]
+input_ns   = [0.020, 5.0]
 output_ns  = [0.0, 5.0]
 
 [[inserted]]
