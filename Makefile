@@ -200,9 +200,11 @@ $(BUILD_ROOT)/%/5_4_eco.odb: $(BUILD_ROOT)/%/stamps/eco_round.sha
 
 $(BUILD_ROOT)/%/stamps/final.sha: $(BUILD_ROOT)/%/5_4_eco.odb FORCE
 	$(check_level)
-	$(call stamp,$< flow/final.tcl flow/gds.sh flow/layout_picture.py $(FLOW_SCRIPTS),)
+	$(call stamp,$< flow/port_clock.tcl flow/final.tcl flow/gds.sh flow/layout_picture.py $(FLOW_SCRIPTS),)
 
 $(BUILD_ROOT)/%/6_final.odb: $(BUILD_ROOT)/%/stamps/final.sha
+	$(call run,6_0_port_clock,$(level_environment) \
+	  openroad -no_splash -no_init -exit flow/port_clock.tcl)
 	$(call run,6_1_final,$(level_environment) THREADS=$($*_ROUTE_THREADS) \
 	  openroad -no_splash -no_init -exit flow/final.tcl)
 	$(call run,6_2_gds,$(level_environment) flow/gds.sh)

@@ -11,6 +11,24 @@ set reports $build/reports
 file mkdir $reports
 
 # =============================================================================
+# Port registers' clock
+# =============================================================================
+
+# The buffers that port_clock.tcl swapped for their SLVT twins, in its own
+# session, since its extraction drops the router's patches from the wires
+set channel [open $build/port_clock.txt]
+set swaps [string trim [read $channel]]
+close $channel
+foreach {name master} $swaps {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "port_clock.txt: no cell $name"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  puts "port clock: $name to $master"
+}
+
+# =============================================================================
 # Fill
 # =============================================================================
 
