@@ -41,15 +41,15 @@ duskwing_eco1,synth_cells,14942
 duskwing_eco1,timed_endpoints,14433
 duskwing_eco1,wire_length_um,297858
 reference_path,bench_cycles_per_sample,36
-reference_path,cell_area_um2,1375.83
+reference_path,cell_area_um2,1360.01
 reference_path,core_area_um2,2750.84
 reference_path,die_area_um2,3109.16
 reference_path,excepted_endpoints,0
-reference_path,exceptions,2
-reference_path,hold_slack_ns,0.002642
+reference_path,exceptions,1
+reference_path,hold_slack_ns,0.007723
 reference_path,period_ns,0.90422
-reference_path,power_mw,6.50643
-reference_path,setup_slack_ns,0.00028
-reference_path,synth_cells,10651
-reference_path,timed_endpoints,3270
-reference_path,wire_length_um,38128
+reference_path,power_mw,6.50986
+reference_path,setup_slack_ns,0.0074
+reference_path,synth_cells,10688
+reference_path,timed_endpoints,4053
+reference_path,wire_length_um,38359
