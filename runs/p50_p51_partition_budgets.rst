@@ -91,8 +91,21 @@ is in runs/reference_path_signoff.txt.
 
 The tree step changed nothing on the slice (179 port registers from 396.9
 to 406.3 ps, mean 396.0 ps). After routing, the ECO stage started at
-+0.8 ps of setup and +5.4 ps of hold, and the first ECO round at -6.7 ps
-and +7.2 ps.
++0.8 ps of setup and +5.4 ps of hold, the first ECO round at -6.7 ps and
++7.2 ps, and the second at -12.7 ps (reference_valid) and +6.9 ps, where
+one pin swap gave +2.8 ps. The final stage swapped no buffer (latest port
+register epsilon[1], 11.8 ps after the mean). The flow's final report gave
++7.1 ps of hold at FF in both modes and no setup miss.
+
+Sign-off at commit 85c4140 with the slice's pending rows removed, with
+``--record``, gave SIGNOFF PASS with 29 checks: setup +0.9 ps at SS,
+hold +15.1 / +13.1 / +7.1 ps at SS / TT / FF in both modes, port skew
+11.7 ps at SS, drop 0.47% on VDD and 0.41% on VSS, 51.92 mW (at most
+52.2 mW), 23,648 timed endpoints and 1 exception (18,996 and 2 in
+release 1.2's record). Its verdict is in runs/canceller_slice_signoff.txt.
+The slice's build of the first make invocation stopped at its final stage,
+which that invocation had read before port_clock.tcl was added; a second
+invocation ran the final stage from the ECO rounds' database.
 
 5 Top on P50's partitions (probe)
 ===============================================================================

@@ -67,6 +67,10 @@ P46  canceller_slice  ECO round -29.8 fl.  -432.7 fl.   +2.2  n/m      n/m   n/m
 P47  canceller_slice  ECO round -35.7 fl.  -3,126.8 fl. -17.3 n/m      n/m   n/m
 P48  reference_path   routed    +0.3       0.0          +2.6  n/m      n/m   1,375.8
 P49  canceller_slice  routed    +1.7       0.0          -8.0  n/m      n/m   n/m
+P50  reference_path   routed    +1.4       0.0          -4.8  n/m      n/m   n/m
+P50  canceller_slice  routed    0.0 fl.    0.0 fl.      -5.4  n/m      n/m   n/m
+P51  reference_path   routed    +7.4       0.0          +7.7  n/m      n/m   1,360.0
+P51  canceller_slice  routed    +0.9       0.0          +7.1  n/m      n/m   6,910.9
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -173,6 +177,13 @@ are now the record check's. P49 gave the slice the same step and reads
 51.92 mW, but misses hold by 8.0 ps at FF at 64 input endpoints, and only
 its power, slack and clocks checks were run. Their record is "P47 to P49:
 trees of the gated partitions".
+
+P50 built both partitions again on the mended RTL with the shift mode
+that times scan_en, and P51 built them with a share of 20 ps of each
+input's hold requirement given to the top and the port registers' clock
+brought to the mean arrival. P51's reference partition is signed off.
+So is its slice, at 51.92 mW with +0.9 ps of setup at SS. Their record is "P50 and P51: partition inputs and port
+registers".
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths

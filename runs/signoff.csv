@@ -1,17 +1,17 @@
 name,figure,value
 canceller_slice,bench_cycles_per_sample,36
-canceller_slice,cell_area_um2,6785.08
+canceller_slice,cell_area_um2,6910.91
 canceller_slice,core_area_um2,13316.6
 canceller_slice,die_area_um2,13832.6
 canceller_slice,excepted_endpoints,0
-canceller_slice,exceptions,2
-canceller_slice,hold_slack_ns,0.001328
+canceller_slice,exceptions,1
+canceller_slice,hold_slack_ns,0.007135
 canceller_slice,period_ns,0.90422
-canceller_slice,power_mw,55.0596
-canceller_slice,setup_slack_ns,0.001966
-canceller_slice,synth_cells,47768
-canceller_slice,timed_endpoints,18996
-canceller_slice,wire_length_um,203756
+canceller_slice,power_mw,51.9214
+canceller_slice,setup_slack_ns,0.000866
+canceller_slice,synth_cells,46579
+canceller_slice,timed_endpoints,23648
+canceller_slice,wire_length_um,207361
 duskwing,bench_cycles_per_sample,36
 duskwing,cell_area_um2,2809.74
 duskwing,core_area_um2,75796.9
