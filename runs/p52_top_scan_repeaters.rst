@@ -82,7 +82,7 @@ The routed M7 reservation on the same database, counted by
 from the south edge to the north edge (33.49%), with no reserved track
 closed and no signal shape inside a band.
 
-4 First hold step
+4 Hold steps
 ===============================================================================
 
 The hold lists taken on the slew step's database gave, for endpoints under
@@ -120,26 +120,99 @@ scan inputs +70.4 to +104.6 ps, and hold +17.5 ps. The third hold step
 lifted 37 endpoints, 36 of them paths between clk_axi and clk_core under
 their margin of 20 ps, with 37 buffers, and began to route 74 nets.
 
-The figures of the three steps are given in the following table.
+The build was resumed at commit 4b21ff6, where the ECO script is that of
+f83e65d, and ``make final-duskwing`` began with the third hold step's
+lists. That step's route of the 74 nets ended with no fault after 3,219 s.
 
-=============================== ============ ============ ============
-Figure                          Slew step    First hold   Second hold
-=============================== ============ ============ ============
-setup at SS, func (analysis)    +37.7 ps     n/m          +38.6 ps
-hold endpoints under 5 ps       234          11           1
-buffers added                   100          578          13
-nets routed again               163          1,000        26
-router faults at the end        0            177          0
-step time                       3,423 s      6,706 s      3,568 s
-=============================== ============ ============ ============
+5 Last slew and setup steps
+===============================================================================
+
+On the third hold step's database the last slew step found no slew or
+capacitance fault at SS on the extracted wires. Its repair, which
+estimates the nets that it changes at three times the platform's wire
+resistance and capacitance, still buffered two nets::
+
+    eco slew: 0 slew and 0 capacitance faults
+    [INFO RSZ-0038] Inserted 9 buffers in 2 nets.
+    eco slew: 11 nets to route again
+
+Its route had 5 faults after its fourth pass and none at the end, and the
+step took 3,674 s. The setup step then found no path under its margin of
+5 ps and swapped no cell. The final stage took 18 s, and its report gives
+no setup miss in either mode and a worst hold of +3.0 ps at FF and
++19.5 ps at SS.
+
+The figures of the post-route steps are given in the following table.
+
+=============================== ========= ========== =========== ========== ==========
+Figure                          Slew step First hold Second hold Third hold Last slew
+=============================== ========= ========== =========== ========== ==========
+setup at SS, func (analysis)    +37.7 ps  n/m        +38.6 ps    n/m        n/m
+hold endpoints under 5 ps       234       11         1           n/m        n/m
+buffers added                   100       578        13          37         9
+nets routed again               163       1,000      26          74         11
+router faults at the end        0         177        0           0          0
+step time                       3,423 s   6,706 s    3,568 s     3,219 s    3,674 s
+=============================== ========= ========== =========== ========== ==========
 
 The hold endpoints are those of the lists taken on the step's database
 for the next step (func at SS and TT, shift at FF), counted once per list.
+No list is taken after the third hold step.
 
-5 Not done in this run
+6 Sign-off and the project's checks on the top
 ===============================================================================
 
-The run was stopped in the third hold step's route. The last slew and
-setup steps, the final stage, ECO 1, every sign-off of the top and ECO 1,
-flat timing, the scan shift and latency simulations, the top's hand-off
-and the top's drop were not reached.
+The first sign-off of the top (``signoff run signoff/duskwing.toml
+--record``) failed two checks. Its levels check found no run of the
+partitions' own under build/signoff, since P51 signed them off into
+folders of their own, and without those runs the partitions' power was
+left out of the top's, which then read 8.16 mW, so that its pending power
+row was reported as passing::
+
+    fail reference_path: no run of its own has judged this GDS; see 'signoff help levels'
+    fail pending/power_mw: nothing fails under the pending row duskwing:goals:power_mw: remove the row
+
+Both partitions were signed off again into build/signoff on P51's GDS
+(SIGNOFF PASS, 30 checks each, the record check comparing P51's rows),
+their power rows were taken out of signoff/pending, and the top's figures
+written by that first run were discarded. The second run, with
+``--record``, gave::
+
+    SIGNOFF PASS duskwing: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its figures and those of the project's checks on the top without ECO 1 are
+given in the following table.
+
+=============================== =============================================
+Figure                          P52 top
+=============================== =============================================
+setup at SS, func               +41.9 ps (result_station[2] to axi_rdata[2])
+hold at SS / TT / FF            +19.5 / +8.7 / +3.0 ps
+port skew at SS, clk_core       31.2 ps (at most 45.2)
+power, workload at TT           222.35 mW (goal at most 223.9)
+IR drop, sign-off               1.72% VDD, 1.68% VSS (at most 2%)
+IR drop, make ir-top            top 0.585%, with the slice 1.057%
+flat timing, func SS / FF       setup +4.6 ps, hold +0.6 ps at FF
+flat timing, shift SS / FF      setup +769.8 ps, hold +0.6 ps at FF
+clock skew at SS (own regs)     49.8 ps clk_core, 56.6 ps clk_axi
+scan shift                      12 of 12 chains
+reference latency               3 cycles at each slice, RTL and netlist
+M7 tracks open, whole height    2,473 of 7,385 (33.49%)
+SLVT, slice / reference / top   11.2% / 2.5% / 0.6%
+=============================== =============================================
+
+The worst flat setup path lies inside slice 0's mixer
+(u_mixer.sine[13] to a multiplier register), and the worst flat hold
+path at FF runs from the configuration station slice_cfg_nco_step[109]
+into slice 3, where sign-off, timing the slice by its view, reads
++3.0 ps on the same kind of path. The clock skew of the top's own
+registers at SS is above P45's (37.6 and 47.4 ps), and the sign-off
+clock checks, which judge port skew and clock slew, pass.
+
+7 Not done in this run
+===============================================================================
+
+The top's hand-off views and its shift-mode port list were not written,
+since ``make handoff`` takes the top's views from ECO 1's build. ECO 1 was
+made on this top in the same build, and its sign-off and checks are
+recorded with it.

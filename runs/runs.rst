@@ -74,6 +74,8 @@ P51  canceller_slice  routed    +0.9       0.0          +7.1  n/m      n/m   6,9
 P52  duskwing         ECO slew  +37.7 an.  0.0 an.      n/m   80       0     n/m
 P52  duskwing         ECO hold  n/m        n/m          n/m   n/m      177   n/m
 P52  duskwing         ECO hold2 +38.6 an.  0.0 an.      n/m   n/m      0     n/m
+P52  duskwing         ECO hold3 n/m        n/m          n/m   n/m      0     n/m
+P52  duskwing         routed    +41.9      0.0          +3.0  n/m      0     2,763.0
 ==== ================ ========= ========== ============ ===== ======== ===== ============
 
 n/r: not recorded by that run's report. The DRC column is the detailed
@@ -193,9 +195,9 @@ repeaters over the partitions on the four scan input chains, which had
 missed setup by up to 26.2 ps at SS after detailed route, and an. marks
 the run's own analysis at SS on that step's database. Its overflow is the
 global route's, left to the detailed router. The route of its first hold
-step left 177 faults, which the second step's route cleared, and the run
-was stopped in the third. Its record is "P52: the top
-on P51's partitions".
+step left 177 faults, which the second step's route cleared. The third
+hold step and the last slew step routed clean, and the top gives SIGNOFF
+PASS at 222.35 mW. Its record is "P52: the top on P51's partitions".
 
 The views study on P17 to P19's databases and the grid study on P21's
 placement are not runs of the flow. The first compared the boundary paths

@@ -13,19 +13,19 @@ canceller_slice,synth_cells,46579
 canceller_slice,timed_endpoints,23648
 canceller_slice,wire_length_um,207361
 duskwing,bench_cycles_per_sample,36
-duskwing,cell_area_um2,2809.74
+duskwing,cell_area_um2,2762.98
 duskwing,core_area_um2,75796.9
 duskwing,die_area_um2,76052.1
 duskwing,excepted_endpoints,1180
-duskwing,exceptions,10
-duskwing,hold_slack_ns,0.001862
+duskwing,exceptions,9
+duskwing,hold_slack_ns,0.003019
 duskwing,max_delays_ns,2.71266
 duskwing,period_ns,0.90422
-duskwing,power_mw,235.891
-duskwing,setup_slack_ns,0.029271
-duskwing,synth_cells,14732
-duskwing,timed_endpoints,14145
-duskwing,wire_length_um,273447
+duskwing,power_mw,222.355
+duskwing,setup_slack_ns,0.041903
+duskwing,synth_cells,15186
+duskwing,timed_endpoints,17283
+duskwing,wire_length_um,270414
 duskwing_eco1,bench_cycles_per_sample,36
 duskwing_eco1,cell_area_um2,2886.17
 duskwing_eco1,core_area_um2,75796.9

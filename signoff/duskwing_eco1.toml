@@ -118,220 +118,217 @@ start  = "build/duskwing/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 # Removed cells, written by flow/eco1/frozen_except.py
 except = [
-  "_18454_",
-  "_18455_",
-  "_18456_",
-  "_18457_",
-  "_18458_",
-  "_18459_",
-  "_18460_",
-  "_18461_",
-  "_18462_",
-  "_18463_",
-  "_18464_",
-  "_18469_",
-  "_18470_",
-  "_18471_",
-  "_18474_",
-  "_18475_",
-  "_18476_",
-  "_18479_",
-  "_18480_",
-  "_18481_",
-  "_18482_",
-  "_18483_",
-  "_18484_",
-  "_18485_",
-  "_18486_",
-  "_18487_",
-  "_18489_",
-  "_18490_",
-  "_18491_",
-  "_18492_",
-  "_18493_",
-  "_18494_",
-  "_18495_",
-  "_18496_",
-  "_18497_",
-  "_18498_",
-  "_18501_",
-  "_18502_",
-  "_18503_",
-  "_18504_",
-  "_18505_",
-  "_18506_",
-  "_18507_",
-  "_18508_",
-  "_18511_",
-  "_18512_",
-  "_18513_",
-  "_18514_",
-  "_18515_",
-  "_18516_",
-  "_18517_",
-  "_18518_",
-  "_18519_",
-  "_18520_",
-  "_18521_",
-  "_18522_",
-  "_18523_",
-  "_18524_",
-  "_18525_",
-  "_18526_",
-  "_18527_",
-  "_18528_",
-  "_18533_",
-  "_18538_",
-  "_18543_",
-  "_18544_",
-  "_18545_",
-  "_18546_",
-  "_18547_",
-  "_18548_",
-  "_18549_",
-  "_18550_",
-  "_18553_",
-  "_18554_",
-  "_18555_",
-  "_18558_",
-  "_18559_",
-  "_18560_",
-  "_18563_",
-  "_18564_",
-  "_18566_",
-  "_18567_",
-  "_18568_",
-  "_18569_",
-  "_18570_",
-  "_18571_",
-  "_18572_",
-  "_18573_",
-  "_18574_",
-  "_18575_",
-  "_18576_",
-  "_18577_",
-  "_18578_",
-  "_18579_",
-  "_18580_",
-  "_18581_",
-  "_18582_",
-  "_18583_",
-  "_18584_",
-  "_18587_",
-  "_18588_",
-  "_18589_",
-  "_18592_",
-  "_18593_",
-  "_18594_",
-  "_18597_",
-  "_18598_",
-  "_18599_",
-  "_18600_",
-  "_18601_",
-  "_18602_",
-  "_18603_",
-  "_18604_",
-  "_18605_",
-  "_18606_",
-  "_18607_",
-  "_18608_",
-  "_18609_",
-  "_18610_",
-  "_18611_",
-  "_18612_",
-  "_18613_",
-  "_18614_",
-  "_18615_",
-  "_18616_",
-  "_18617_",
-  "_18620_",
-  "_18621_",
-  "_18622_",
-  "_18625_",
-  "_18626_",
-  "_18627_",
-  "_18630_",
-  "_18631_",
-  "_18632_",
-  "_18633_",
-  "_18634_",
-  "_18635_",
-  "_18636_",
-  "_18637_",
-  "_18638_",
-  "_18639_",
-  "_18640_",
-  "_18641_",
-  "_18642_",
-  "_18643_",
-  "_18644_",
-  "_18645_",
-  "_18646_",
-  "_18647_",
-  "_18648_",
-  "_18649_",
-  "_18650_",
-  "_18653_",
-  "_18654_",
-  "_18655_",
-  "_18658_",
-  "_18659_",
-  "_18660_",
-  "_18663_",
-  "_18664_",
-  "_18665_",
-  "_18666_",
-  "_18667_",
-  "_18668_",
-  "_18669_",
-  "_18670_",
-  "_18671_",
-  "_18672_",
-  "_18673_",
-  "_18674_",
-  "_18675_",
-  "_18676_",
-  "_18677_",
-  "_18678_",
-  "_18679_",
-  "_18680_",
-  "_18681_",
-  "_18682_",
-  "_18683_",
-  "_18684_",
-  "_18685_",
-  "_18686_",
-  "_18687_",
-  "_18688_",
-  "_18689_",
-  "_18690_",
-  "_18691_",
-  "_18692_",
-  "_18709_",
-  "_18710_",
-  "_18711_",
-  "_18712_",
-  "_18713_",
-  "_23935_",
-  "_23936_",
-  "_24309_",
-  "hold4483",
-  "hold4484",
-  "place2174",
-  "place2175",
-  "place2205",
-  "place2206",
-  "place2207",
-  "place2208",
-  "place2209",
-  "place2210",
-  "place2211",
-  "place3142",
-  "place3143",
-  "place3144",
-  "place3145",
-  "wire5495",
-  "wire5496",
+  "_18828_",
+  "_18829_",
+  "_18830_",
+  "_18831_",
+  "_18832_",
+  "_18833_",
+  "_18834_",
+  "_18835_",
+  "_18836_",
+  "_18837_",
+  "_18838_",
+  "_18844_",
+  "_18845_",
+  "_18848_",
+  "_18854_",
+  "_18855_",
+  "_18856_",
+  "_18857_",
+  "_18858_",
+  "_18859_",
+  "_18860_",
+  "_18861_",
+  "_18862_",
+  "_18863_",
+  "_18864_",
+  "_18865_",
+  "_18866_",
+  "_18867_",
+  "_18868_",
+  "_18869_",
+  "_18870_",
+  "_18876_",
+  "_18877_",
+  "_18880_",
+  "_18886_",
+  "_18887_",
+  "_18888_",
+  "_18889_",
+  "_18890_",
+  "_18891_",
+  "_18892_",
+  "_18893_",
+  "_18894_",
+  "_18895_",
+  "_18896_",
+  "_18897_",
+  "_18898_",
+  "_18899_",
+  "_18900_",
+  "_18901_",
+  "_18902_",
+  "_18903_",
+  "_18904_",
+  "_18905_",
+  "_18906_",
+  "_18909_",
+  "_18910_",
+  "_18911_",
+  "_18912_",
+  "_18913_",
+  "_18914_",
+  "_18915_",
+  "_18916_",
+  "_18919_",
+  "_18920_",
+  "_18921_",
+  "_18922_",
+  "_18923_",
+  "_18924_",
+  "_18925_",
+  "_18926_",
+  "_18927_",
+  "_18929_",
+  "_18930_",
+  "_18933_",
+  "_18934_",
+  "_18935_",
+  "_18938_",
+  "_18939_",
+  "_18940_",
+  "_18943_",
+  "_18944_",
+  "_18954_",
+  "_18955_",
+  "_18956_",
+  "_18957_",
+  "_18958_",
+  "_18959_",
+  "_18960_",
+  "_18961_",
+  "_18962_",
+  "_18963_",
+  "_18964_",
+  "_18965_",
+  "_18966_",
+  "_18967_",
+  "_18968_",
+  "_18971_",
+  "_18972_",
+  "_18973_",
+  "_18976_",
+  "_18977_",
+  "_18978_",
+  "_18979_",
+  "_18980_",
+  "_18981_",
+  "_18982_",
+  "_18983_",
+  "_18984_",
+  "_18985_",
+  "_18986_",
+  "_18987_",
+  "_18988_",
+  "_18989_",
+  "_18990_",
+  "_18991_",
+  "_18992_",
+  "_18993_",
+  "_18994_",
+  "_18995_",
+  "_18996_",
+  "_18997_",
+  "_19002_",
+  "_19007_",
+  "_19008_",
+  "_19009_",
+  "_19010_",
+  "_19011_",
+  "_19012_",
+  "_19013_",
+  "_19014_",
+  "_19015_",
+  "_19016_",
+  "_19017_",
+  "_19018_",
+  "_19019_",
+  "_19020_",
+  "_19021_",
+  "_19022_",
+  "_19023_",
+  "_19039_",
+  "_19040_",
+  "_19041_",
+  "_19042_",
+  "_19043_",
+  "_19044_",
+  "_19045_",
+  "_19046_",
+  "_19047_",
+  "_19048_",
+  "_19049_",
+  "_19050_",
+  "_19051_",
+  "_19052_",
+  "_19053_",
+  "_19054_",
+  "_19055_",
+  "_19056_",
+  "_19057_",
+  "_19060_",
+  "_19061_",
+  "_19062_",
+  "_19065_",
+  "_19066_",
+  "_19067_",
+  "_19070_",
+  "_19071_",
+  "_19072_",
+  "_19073_",
+  "_19074_",
+  "_19075_",
+  "_19076_",
+  "_19077_",
+  "_19078_",
+  "_19079_",
+  "_19080_",
+  "_19081_",
+  "_19082_",
+  "_19083_",
+  "_19084_",
+  "_19085_",
+  "_19086_",
+  "_19087_",
+  "_24847_",
+  "_24848_",
+  "_25304_",
+  "place2345",
+  "place2346",
+  "place2351",
+  "place2352",
+  "place2371",
+  "place2387",
+  "place2421",
+  "place2422",
+  "place3368",
+  "place3369",
+  "place3370",
+  "place3375",
+  "place3376",
+  "place3377",
+  "place3378",
+  "place3380",
+  "place3381",
+  "place3382",
+  "place3383",
+  "place3404",
+  "place3405",
+  "place3406",
+  "place3428",
+  "place3429",
+  "place3430",
 ]
 # End of removed cells
 reason = "ECO 1 removes the gates of the old read, write-response and read-response cones that the new cones replace, and takes the fill and decap cells out of the sites that its new cells and hold buffers are placed in"
