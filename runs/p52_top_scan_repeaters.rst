@@ -209,10 +209,26 @@ into slice 3, where sign-off, timing the slice by its view, reads
 registers at SS is above P45's (37.6 and 47.4 ps), and the sign-off
 clock checks, which judge port skew and clock slew, pass.
 
-7 Not done in this run
+7 ECO 1 on the top
 ===============================================================================
 
-The top's hand-off views and its shift-mode port list were not written,
-since ``make handoff`` takes the top's views from ECO 1's build. ECO 1 was
-made on this top in the same build, and its sign-off and checks are
-recorded with it.
+ECO 1 was made again by its script on this top in the same build (``make
+eco1``). Its edit step added 467 cells (72 of them registers) and removed
+211, whose names make wrote into the frozen table's exceptions, and routed
+896 nets. That route had 4,265 faults after its first pass and none at
+the end, in 4,784 s. The repair step put 120 repeaters and buffers on the
+nets over the slew limit and 186 hold buffers ahead of 114 endpoints, and
+its route of 476 nets ended with no fault in 3,446 s. The last step found
+no endpoint under its margin and changed nothing. The flow's final report
+gives no setup miss and a worst hold of +2.7 ps at FF.
+
+On ECO 1's top, flat timing passes with setup +4.6 ps at SS and hold
++0.3 ps at FF (``make eco1-flat-timing``), and the four-state simulation
+passes. The sign-off of duskwing_eco1 had passed 21 checks and failed none
+when the run was stopped in its drc check, so ECO 1 has no verdict.
+
+8 Not done in this run
+===============================================================================
+
+ECO 1's sign-off did not finish, and its drop (``make eco1-ir-top``), the
+hand-off views of the top and its shift-mode port list were not reached.
